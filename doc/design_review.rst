@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan of the slice was reviewed before design work by reading it against the
+requirements, the SRAM macro's LEF, Liberty and Verilog model, the cell Liberty and the
+sign-off tool's documentation. A second review of the plan added cases C1 to C3. Each
+row gives the failing case as found, its severity, the fix that the specification now
+carries (or the reason for none), and the test or run that covers it. The status of
+each test is in the README's results table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With ``NUM_CMAC`` at 8 the symbol interval would drop to 8 cycles, so the
+       11-stage carrier chain would derotate symbol n + 1 with a phase holding only
+       symbol n - 1's error.
+     - Serious
+     - The input sets the symbol interval (symbols start at least 11 cycles apart),
+       every loop is defined per symbol, and ``NUM_CMAC`` only shortens the array's
+       compute time.
+     - Bench run ``test=workload`` at 11 cycles per symbol, bit-exact against the model
+       with a one-symbol carrier loop delay, at the final ``NUM_CMAC``.
+   * - 2
+     - A locked channel retuned to itself made port 0 write and port 1 read the same
+       SRAM word on one edge, which the macro leaves undefined.
+     - Serious
+     - A retune to the index already tuned makes no SRAM access and keeps state and
+       lock. Restores read at edges 1 to 4, saves write at edges 4 to 7, and the two
+       indexes of a channel change always differ.
+     - Bench run ``test=retune`` (retune to the current index while locked, decisions
+       continue), an assertion in ``qdm_warm_start`` on equal addresses, and no bench
+       log with the macro model's simultaneous-access warning.
+   * - 3
+     - The forward-tap DD-LMS update needs the error rotated back by the symbol's
+       phase, a 65th complex multiply on the shared array.
+     - Minor
+     - The carrier unit rotates the error on the derotator's multipliers, outside the
+       array.
+     - Bit-exact comparison in decision-directed mode with a carrier offset
+       (``test=workload``, ``test=blind256``).
+   * - 4
+     - The restore budget counted from the core register and hid about 3 core cycles
+       of crossing from the AHB data phase.
+     - Minor
+     - The interface specification fixes the synchronizer depth and gives both times:
+       7 cycles from the core register, 3 to 5 more from the bus.
+     - ``scripts/measure_loops.sh`` prints both figures and fails above 12 cycles; an
+       assertion in ``qdm_warm_start`` fails any run that exceeds 12.
+   * - 5
+     - After a completed write (req = ack = 1), a core reset alone cleared the core's
+       copy of the request, so the held write was performed again. A fabric reset
+       alone after an odd number of transfers made the core perform a transfer built
+       from reset values.
+     - Serious
+     - Both halves of the crossing, and the fabric's core-in-reset flag, follow either
+       reset. A pending transfer is dropped and answered with ERROR.
+     - Bench runs ``test=core_reset`` and ``test=fabric_reset``, each in mid-traffic,
+       with no replayed or invented register write.
+   * - 6
+     - A two-flop release of ``ahb_hresetn`` kept the slave in reset one cycle too
+       long, so a write in the first cycle after release completed with OKAY and was
+       dropped.
+     - Serious
+     - The fabric domain uses ``ahb_hresetn`` as AHB-Lite defines it, released
+       synchronously by the system and timed within the input budget. Only its copy
+       into the core domain is synchronized.
+     - Bench run ``test=ahb``: a write and a read in the first cycle after each reset
+       ends, read back and compared.
+   * - 7
+     - After the kit update, hold repair would have to swap ``dlygate4sd3_1`` for a
+       wider surviving cell, raising hold-buffer area from about 7% to 9% and moving
+       more than 5% of the cells.
+     - Serious
+     - The announced banned cells are on the don't-use list from the first synthesis,
+       so hold repair uses surviving cells. The ECO only repairs what the added
+       capacitance costs.
+     - The banned-cell check on the frozen and the ECO databases, and the hold-area
+       check below 8% on both.
+   * - 8
+     - The name patterns of the ban missed ``lpflow_clkbufkapwr_1`` and
+       ``lpflow_clkinvkapwr_1``.
+     - Minor
+     - The ban list is built from the Liberty by function and drive strength.
+     - The don't-use generator lists both, and the banned-cell check fails on a
+       database with a planted banned cell.
+   * - 9
+     - A macro row needs 4 x 683.1 + 3 x 60 = 2,912 um, and with 0.31 mm2 of cells the
+       46% core at 3:2 is only 2,904 um wide.
+     - Serious
+     - The first synthesis is checked against the row width (2,892 um at 40 um
+       channels), utilization is counted as sign-off counts it, and the channels narrow
+       equally to no less than 40 um.
+     - The floorplan check in CI (core width against the row, utilization at 46%).
+   * - 10
+     - With the outer macros flush to the core edge, 16 side pins lay on the core
+       boundary with no room for cells or wires.
+     - Minor
+     - End channels of at least 20 um, and the row address on bits 1 and 0, whose
+       port 1 pins face the center band.
+     - The floorplan check (end channels, macro orientation) and a global route with
+       no overflow at the channel mouths.
+   * - C1
+     - Samples of the new channel adapted the old channel's state before the retune,
+       and an error still in flight at the restore changed the new integrator, so
+       damaged state could be saved or restored.
+     - Serious
+     - ``CTRL.HOLD`` freezes adaptation, both loops and the lock detector. A channel
+       change flushes the samples, symbols in flight and pending updates, and the first
+       8 symbols after a flush are frozen.
+     - Bench run ``test=hold`` (new-channel samples under hold, then a retune and a
+       later restore compared with the model).
+   * - C2
+     - An asynchronous clear from the other domain's reset could drop the core half's
+       write strobe while the register file sampled it, so a write was half applied.
+     - Serious
+     - Each half is cleared asynchronously only by its own reset. The other reset
+       reaches it through a synchronizer, assertion included, and the request and
+       acknowledge toggles pass one register more, so a write is applied whole or
+       dropped whole.
+     - Bench runs ``test=core_reset`` and ``test=fabric_reset``. A reset edge close to
+       a clock edge is not reproduced by RTL simulation, so the structure is held by
+       the crossings check of sign-off as well.
+   * - C3
+     - A timing phase step after a restore could bring three samples within 9 cycles,
+       and the slice had no outcome for the third.
+     - Serious
+     - A four-sample FIFO behind the capture flops, symbols start at least 11 cycles
+       apart, and a sample is dropped with a sticky ``OVERFLOW`` only when the FIFO is
+       full.
+     - Bench run ``test=overflow`` (three samples in 9 cycles used in order, a sustained
+       excess sets the sticky bit).
