@@ -183,7 +183,7 @@ writes.
      - ``LOCK_THRESH``
      - RW
      - 15:0
-     - 48
+     - 150
      - A lock window hits when its MSE is below this value
    * - 0x014
      - ``MSE``
@@ -195,7 +195,7 @@ writes.
      - ``STEPS``
      - RW
      - 4:0 ``CMA``, 12:8 ``LMS``
-     - 0x1012
+     - 0x0D10
      - Tap update shifts for blind and decision-directed mode
    * - 0x01C
      - ``CARRIER_GAIN``
@@ -207,7 +207,7 @@ writes.
      - ``TIMING_GAIN``
      - RW
      - 4:0 ``TKP``, 12:8 ``TKI``
-     - 0x140C
+     - 0x0806
      - Timing loop shifts
    * - 0x024
      - ``CMA_RADIUS``
@@ -314,7 +314,8 @@ Requests that meet
    * - Save and restore in one channel change
      - Port 0 writes the old index and port 1 reads the new one, never the same word
    * - ``RETUNE`` written while a retune is busy
-     - Refused, ``STATUS.REFUSED`` set, the running retune is not disturbed
+     - Refused, ``STATUS.REFUSED`` set, the running retune is not disturbed. Bus writes
+       are spaced too far apart for this to happen from the bus
    * - ``RETUNE`` to the index already tuned
      - Done at once, no SRAM access, state and lock kept, ``HOLD`` cleared
    * - ``RETUNE`` to an entry never saved
@@ -348,15 +349,16 @@ Resets
    * - ``core_rst_n`` rises after core edge 0
      - Out of reset after edge 2. A sample sampled at edge 3 is accepted, one at edge 2
        is dropped
-     - Accesses are answered normally from 3 fabric cycles after the core domain leaves
-       reset; earlier ones get ERROR
+     - Accesses are answered normally from 6 fabric cycles after the core domain leaves
+       reset, or 10 when the fabric was in reset too; earlier ones get ERROR
    * - ``ahb_hresetn`` low
      - Keeps running with its registers. A transfer in flight is either performed
        whole or dropped whole
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no transfer accepted
    * - ``ahb_hresetn`` rises after fabric edge 0
      - Unchanged
-     - A transfer whose address phase is at edge 1 is accepted normally
+     - A transfer whose address phase is at edge 1 is accepted and performed. Its data
+       phase lasts up to 13 fabric cycles while the crossing's reset handshake ends
 
 A reset of one domain alone never replays an earlier transfer and never invents one.
 Each half of the register crossing is cleared asynchronously only by its own domain's

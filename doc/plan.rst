@@ -143,7 +143,8 @@ and cosine table gives ``S = sin`` and ``C = cos`` of ``theta[n]`` as 12-bit val
 Feedback filter
 ^^^^^^^^^^^^^^^
 
-The decision history ``d[n-1]`` down to ``d[n-16]`` is 0 after a flush::
+The decision history holds 17 decisions, because the feedback update of symbol ``n``
+reads ``d[n-2]`` down to ``d[n-17]``. It is 0 after a flush::
 
     f = sum over k = 1..16 of b[k] * d[n-k]
     z.i = sat(z0.i - sat(rnd(f.i, 12), 12), 12)
@@ -198,9 +199,10 @@ Tap update
 
 The error of symbol ``n - 1`` updates the taps during symbol ``n``, after symbol ``n``
 has read its taps. The filter of symbol ``n`` therefore uses every update up to the
-error of symbol ``n - 2``. With ``s`` the step shift of the mode that symbol ``n - 1``
-was decided in (``STEPS.CMA`` for blind, ``STEPS.LMS`` for decision-directed), when
-symbol ``n - 1`` was not frozen::
+error of symbol ``n - 2``. The update is made when symbol ``n - 1`` was not frozen,
+whether or not symbol ``n`` is. With ``s`` the step shift of the mode that symbol
+``n - 1`` was decided in (``STEPS.CMA`` for blind, ``STEPS.LMS`` for
+decision-directed), read from ``STEPS`` during symbol ``n``::
 
     for k = 0..15:
         p.i = r.i * x.i + r.q * x.q,   p.q = r.q * x.i - r.i * x.q,   x = x[2n-1-k]
@@ -260,11 +262,13 @@ The Gardner detector uses the raw samples of symbol ``n``, and the loop filter r
 every symbol that is not frozen::
 
     et = (x.i[2n] - x.i[2n-2]) * x.i[2n-1] + (x.q[2n] - x.q[2n-2]) * x.q[2n-1]
-    tint = sat(tint + (et >>> TKI), 24)
+    tint = sat(tint + rnd(et, TKI), 24)
     rate = tint >>> 8
-    tphase = wrap(tphase + rate + sat(et >>> TKP, 16), 16)
+    tphase = wrap(tphase + rate + sat(rnd(et, TKP), 16), 16)
 
-``TKP`` and ``TKI`` come from ``TIMING_GAIN``. After each symbol, frozen or not, the
+``TKP`` and ``TKI`` come from ``TIMING_GAIN``. Both terms are rounded, because a
+truncated integrator step loses half an LSB every symbol, which a slow loop cannot
+balance against the detector's self-noise. After each symbol, frozen or not, the
 resampler port outputs ``rs_rate = rate`` and ``rs_phase = tphase`` with one
 ``rs_corr_valid`` pulse. A positive ``et`` means late sampling. The resampler moves its
 sampling instant earlier by ``rs_phase / 65536`` of a sample interval, and may use
@@ -297,12 +301,13 @@ At the close of a window with symbol ``m``:
      - Locked, stays decision-directed
      - Fallback to blind acquisition
 
-Fallback to blind acquisition, after a restore check misses at symbol ``m``: symbol
-``m + 1`` is treated as frozen after its start (it updates no tap, no loop and no
-detector), the pending updates of symbols ``m`` and ``m + 1`` are dropped, and symbol
-``m + 2`` starts with the default taps, ``freq = 0``, ``tint = 0`` and blind mode.
-``theta``, ``tphase``, the delay line and the decision history are kept. The sticky
-``FALLBACK`` status bit is set.
+Fallback to blind acquisition, after a restore check misses at symbol ``m``:
+``STATUS.DD``, ``CHECK`` and ``LOCKED`` fall and the sticky ``FALLBACK`` bit is set when
+the window closes. The pending update of symbol ``m`` is dropped. Symbol ``m + 1`` is
+treated as frozen after its start, so it updates no tap, no loop and no detector, and
+its correction word still carries the old ``rate``. Once it is decided, the taps return
+to the defaults and ``freq`` and ``tint`` to 0, and symbol ``m + 2`` starts blind.
+``theta``, ``tphase``, the delay line and the decision history are kept.
 
 Warm start
 ----------
@@ -346,7 +351,8 @@ A write to ``RETUNE`` in the core domain is cycle 0 of a retune to index ``k``. 
 ``c`` is the core clock edge ``c`` edges later.
 
 - If a retune is busy, the command is refused and the sticky ``REFUSED`` status bit is
-  set. Nothing else changes.
+  set. Nothing else changes. Note that the register crossing spaces two bus writes by
+  more than 7 core cycles, so a command from the bus never meets a busy retune.
 - If the slice is tuned to ``k`` already (``STATUS.TUNED`` = 1 and
   ``STATUS.INDEX`` = ``k``), the retune is done at once. No SRAM access, no flush, and
   the state and lock are kept. ``HOLD`` is cleared.
@@ -404,7 +410,14 @@ The new state depends on the entry:
   ``theta``, ``tint`` and ``tphase`` at 0, blind mode.
 
 In both cases the slice is then tuned to ``k``, not locked, ``HOLD`` is cleared at
-cycle 7, and the first 8 symbols after the flush are frozen.
+cycle 7, and the first 8 symbols after the flush are frozen. ``MSE.LAST`` is kept, and
+``MSE.SAVED`` changes only when an entry is restored.
+
+The restore check passes only when the carrier phase of the returning channel is close
+to the saved ``theta``. In the model with 256-QAM it passed within about 2 degrees, and
+most phase steps between 4 and 45 degrees fell back to blind acquisition. The
+channelizer must therefore resume each channel at the carrier phase it had when the
+slice left it.
 
 Hold
 ^^^^
