@@ -27,12 +27,14 @@
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "qdm_slice_tb",
-    "files": ["model/qdm_model.sv", "tb/qdm_slice_tb.sv"],
+    "files": ["model/qdm_model.sv", "tb/qdm_channel_pkg.sv", "tb/qdm_slice_tb.sv"],
     "inc": ["model"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=acquire64", "+test=acquire256", "+test=retune", "+test=ahb",
+                 "+test=core_reset", "+test=fabric_reset", "+test=overflow", "+test=hold", "+test=entries",
+                 "+test=stress"]
   },
   "spec": "doc/plan.rst",
   "model": "model/qdm_model.sv",
