@@ -34,7 +34,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=acquire64", "+test=acquire256", "+test=retune", "+test=ahb",
                  "+test=core_reset", "+test=fabric_reset", "+test=overflow", "+test=hold", "+test=entries",
-                 "+test=stress"]
+                 "+test=stress", "+test=test_mode"]
   },
   "spec": "doc/plan.rst",
   "model": "model/qdm_model.sv",

@@ -349,8 +349,9 @@ Resets
    * - ``core_rst_n`` rises after core edge 0
      - Out of reset after edge 2. A sample sampled at edge 3 is accepted, one at edge 2
        is dropped
-     - Accesses are answered normally from 6 fabric cycles after the core domain leaves
-       reset, or 10 when the fabric was in reset too; earlier ones get ERROR
+     - An access whose address phase comes less than 4 fabric cycles after the core
+       domain leaves reset gets ERROR, and one from 6 fabric cycles on (10 when the
+       fabric domain was in reset too) is answered normally; in between, either
    * - ``ahb_hresetn`` low
      - Keeps running with its registers. A transfer in flight is either performed
        whole or dropped whole
