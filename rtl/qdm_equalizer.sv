@@ -270,7 +270,8 @@ module qdm_equalizer #(
     logic [NUM_CMAC-1:0] lane_write_valid;
     logic signed [25:0] lane_sum_i [NUM_CMAC];
     logic signed [25:0] lane_sum_q [NUM_CMAC];
-    logic [NUM_CMAC-1:0] lane_in_tree;
+    logic [NUM_CMAC-1:0] lane_in_tree_next;
+    logic [PHASES-1:1]   phase_next;
 
     logic signed [28:0] tree_next_i;
     logic signed [28:0] tree_next_q;
@@ -291,12 +292,12 @@ module qdm_equalizer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
-        end else if (ws_flush) begin
-            phase <= '0;
         end else begin
-            phase <= {phase[PHASES-2:1], sym_start};
+            phase <= phase_next;
         end
     end
+
+    assign phase_next = ws_flush ? '0 : {phase[PHASES-2:1], sym_start};
 
     // count the settling symbols
     always_ff @(posedge clk or negedge rst_n) begin
@@ -441,6 +442,10 @@ module qdm_equalizer #(
         logic signed [23:0] product_qq;
         logic signed [23:0] product_iq;
         logic signed [23:0] product_qi;
+        logic signed [25:0] sum_next_i;
+        logic signed [25:0] sum_next_q;
+        logic signed [25:0] tree_term_i;
+        logic signed [25:0] tree_term_q;
         logic               product_update;
         logic               product_valid;
         logic signed [25:0] sum_i;
@@ -546,7 +551,7 @@ module qdm_equalizer #(
         // add the lane to the tree in its product slots
         localparam logic [PHASES-1:0] TREE_PHASES = tree_phases(lane, 1, 32);
 
-        assign lane_in_tree[lane] = |(phase & TREE_PHASES[PHASES-1:1]);
+        assign lane_in_tree_next[lane] = |(phase_next & TREE_PHASES[PHASES-1:1]);
 
         // register the operands
         always_ff @(posedge clk or negedge rst_n) begin
@@ -586,6 +591,15 @@ module qdm_equalizer #(
             end
         end
 
+        // add or subtract the second product in one carry-save sum
+        // A subtracted product is inverted and the missing one is added as a constant.
+        assign sum_next_i = 26'(product_ii)
+            + (product_update ? 26'(product_qq) : ~26'(product_qq))
+            + (product_update ? step_half : 26'd1);
+        assign sum_next_q = 26'(product_qi)
+            + (product_update ? ~26'(product_iq) : 26'(product_iq))
+            + (product_update ? step_half + 26'd1 : 26'd0);
+
         // combine the parts
         // An update multiplies by the conjugate sample and adds the rounding half.
         always_ff @(posedge clk or negedge rst_n) begin
@@ -594,19 +608,29 @@ module qdm_equalizer #(
                 sum_q <= '0;
                 sum_valid <= 1'b0;
             end else begin
-                if (product_update) begin
-                    sum_i <= 26'(product_ii) + 26'(product_qq) + step_half;
-                    sum_q <= 26'(product_qi) - 26'(product_iq) + step_half;
-                end else begin
-                    sum_i <= 26'(product_ii) - 26'(product_qq);
-                    sum_q <= 26'(product_iq) + 26'(product_qi);
-                end
+                sum_i <= sum_next_i;
+                sum_q <= sum_next_q;
                 sum_valid <= product_valid && !kill;
             end
         end
 
-        assign lane_sum_i[lane] = sum_i;
-        assign lane_sum_q[lane] = sum_q;
+        assign lane_sum_i[lane] = tree_term_i;
+        assign lane_sum_q[lane] = tree_term_q;
+
+        // register the lane's tree term, zero outside its product slots
+        // Gating here keeps the slot decode out of the six-operand sum.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                tree_term_i <= '0;
+                tree_term_q <= '0;
+            end else if (lane_in_tree_next[lane]) begin
+                tree_term_i <= sum_next_i;
+                tree_term_q <= sum_next_q;
+            end else begin
+                tree_term_i <= '0;
+                tree_term_q <= '0;
+            end
+        end
 
         // scale the update
         assign shifted_i = sum_i >>> step_shift;
@@ -648,10 +672,8 @@ module qdm_equalizer #(
         tree_next_i = '0;
         tree_next_q = '0;
         for (int lane = 0; lane < NUM_CMAC; lane++) begin
-            if (lane_in_tree[lane]) begin
-                tree_next_i = tree_next_i + 29'(lane_sum_i[lane]);
-                tree_next_q = tree_next_q + 29'(lane_sum_q[lane]);
-            end
+            tree_next_i = tree_next_i + 29'(lane_sum_i[lane]);
+            tree_next_q = tree_next_q + 29'(lane_sum_q[lane]);
         end
     end
 
