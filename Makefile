@@ -1,0 +1,40 @@
+# Garmisch-QDM slice
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := test
+
+CONFIG := signoff/qdm_slice.toml
+
+include flow/flow.mk
+
+.PHONY: test bench functional xcheck loops sincos check-floorplan
+
+# Continuous integration: function, own checks and the flow through placement
+test:
+	scripts/ci_test.sh
+
+# Testbench on the RTL through the sign-off command
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# Testbench, coverage and mutants
+functional:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_functional
+
+# Four-state reset check and loop latencies
+xcheck:
+	scripts/xcheck.sh
+
+loops:
+	scripts/measure_loops.sh
+
+# Generated sine table, rewritten and compared with the committed copy
+sincos:
+	python3 scripts/gen_sincos.py
+	git diff --exit-code -- rtl/qdm_sincos_rom.sv model/qdm_sincos_table.svh
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,100 @@
+# qdm_slice flow rules
+
+FLOW_DESIGN := qdm_slice
+FLOW_BUILD := build
+FLOW_RESULTS := $(FLOW_BUILD)/$(FLOW_DESIGN)
+FLOW_LOGS := $(FLOW_RESULTS)/logs
+FLOW_STAMPS := $(FLOW_BUILD)/flow/stamps
+FLOW_VIEWS := $(FLOW_BUILD)/flow/views
+FLOW_SCRIPTS := flow/$(FLOW_DESIGN)
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -q
+SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/$(FLOW_DESIGN).toml) $(FLOW_BUILD)/flow/$(FLOW_DESIGN).toml)
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+PLATFORM_VIEWS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Inputs of each stage, hashed so that a stage reruns when their content changes, not their dates
+FLOW_COMMON := $(FLOW_SCRIPTS)/setup.tcl flow/lib/util.tcl
+FLOW_OPENROAD := $(FLOW_COMMON) flow/lib/openroad.tcl $(PLATFORM_VIEWS) $(FLOW_BUILD)/flow/dont_use.txt \
+  $(FLOW_VIEWS)/$(SRAM).lef $(FLOW_VIEWS)/$(SRAM).lib $(FLOW_VIEWS)/$(SRAM).second.lib
+RTL_FILES = $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+INPUTS_dont_use := scripts/dont_use.tcl $(CELL_LIBERTY)
+INPUTS_views := scripts/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef
+INPUTS_synth = $(FLOW_COMMON) $(FLOW_SCRIPTS)/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(CELL_LIBERTY) \
+  $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lib
+INPUTS_floorplan := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_RESULTS)/1_synth.v
+INPUTS_pins := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/pins.tcl scripts/pin_order.tcl $(FLOW_RESULTS)/2_1_floorplan.odb
+INPUTS_power := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/power.tcl $(FLOW_RESULTS)/2_2_pins.odb
+INPUTS_global := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/global.tcl constraints/$(FLOW_DESIGN).func.sdc \
+  $(FLOW_RESULTS)/2_floorplan.odb
+INPUTS_place := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl \
+  constraints/$(FLOW_DESIGN).func.sdc constraints/$(FLOW_DESIGN).shift.sdc $(FLOW_RESULTS)/3_1_global.odb
+
+FLOW_TARGETS := flow-views synth floorplan place flow-early flow-clean \
+  $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef $(FLOW_RESULTS)/1_synth.v \
+  $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_pins.odb $(FLOW_RESULTS)/2_floorplan.odb \
+  $(FLOW_RESULTS)/3_1_global.odb $(FLOW_RESULTS)/3_place.odb
+$(FLOW_TARGETS): SHELL := /bin/bash
+$(FLOW_TARGETS): .SHELLFLAGS := -o pipefail -ec
+
+.PHONY: flow-views synth floorplan place flow-early flow-clean flow-force
+flow-force: ;
+
+flow-views: $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef
+synth: $(FLOW_RESULTS)/1_synth.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Rewrite a stage's hash only when it differs, so that its date moves only then
+$(FLOW_STAMPS)/%.md5: flow-force
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
+	@md5sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+$(FLOW_STAMPS)/synth.md5: $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef
+$(FLOW_STAMPS)/floorplan.md5: $(FLOW_RESULTS)/1_synth.v $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef
+$(FLOW_STAMPS)/pins.md5: $(FLOW_RESULTS)/2_1_floorplan.odb
+$(FLOW_STAMPS)/power.md5: $(FLOW_RESULTS)/2_2_pins.odb
+$(FLOW_STAMPS)/global.md5: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_STAMPS)/place.md5: $(FLOW_RESULTS)/3_1_global.odb
+
+# Kit views for the flow, written at build time
+$(FLOW_BUILD)/flow/dont_use.txt: $(FLOW_STAMPS)/dont_use.md5
+	DONT_USE_LIBERTY=$(CELL_LIBERTY) DONT_USE_OUTPUT=$@ $(OPENROAD) scripts/dont_use.tcl 2>&1 | tee $(FLOW_LOGS)/dont_use.log
+
+$(FLOW_VIEWS)/$(SRAM).lef: $(FLOW_STAMPS)/views.md5
+	tclsh scripts/sram_views.tcl $(SRAM) $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(FLOW_VIEWS)
+
+# Stages
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.md5
+	$(YOSYS) -l $(FLOW_LOGS)/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_STAMPS)/floorplan.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_1_floorplan.log
+
+$(FLOW_RESULTS)/2_2_pins.odb: $(FLOW_STAMPS)/pins.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/pins.tcl 2>&1 | tee $(FLOW_LOGS)/2_2_pins.log
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/power.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/power.tcl 2>&1 | tee $(FLOW_LOGS)/2_3_power.log
+
+$(FLOW_RESULTS)/3_1_global.odb: $(FLOW_STAMPS)/global.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/global.tcl 2>&1 | tee $(FLOW_LOGS)/3_1_global.log
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/place.tcl 2>&1 | tee $(FLOW_LOGS)/3_place.log
+
+# Early sign-off of constraints and taps on the placed database
+flow-early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_BUILD)/signoff_early -j 8
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_STAMPS) $(FLOW_VIEWS) $(FLOW_BUILD)/flow/dont_use.txt

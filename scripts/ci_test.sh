@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Function, own checks and the flow through placement
+set -euo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+start=$SECONDS
+
+step() {
+    echo
+    echo "test: $* ($(( (SECONDS - start) / 60 )) min)"
+}
+
+# Generated sine table
+step "sine table matches its generator"
+make sincos
+
+# Testbench, coverage and mutants on the RTL
+step "sign-off function checks"
+signoff run signoff/qdm_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/function | tee build/ci/function.log
+tail -n 1 build/ci/function.log | grep -q '^SIGNOFF PARTIAL' || { echo "test: function checks failed"; exit 1; }
+
+# Own simulations
+step "four-state reset check"
+scripts/xcheck.sh
+step "restore and carrier loop latency"
+scripts/measure_loops.sh
+
+# Flow through placement, which stops on an unconstrained endpoint, an unmatched
+# constraint, an illegal macro or an unconnected supply
+step "flow through placement"
+make place
+
+# Constraints and taps on the placed database
+step "early sign-off on the placed database"
+signoff run signoff/qdm_slice.toml --early build/qdm_slice/3_place.odb --out build/ci/early | tee build/ci/early.log
+tail -n 1 build/ci/early.log | grep -q '^SIGNOFF PARTIAL' || { echo "test: early sign-off failed"; exit 1; }
+
+# Floorplan and scan targets, and the check's own planted-fault case
+step "floorplan and scan targets"
+CHECK_STAGE=floorplan CHECK_DB=build/qdm_slice/2_floorplan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+CHECK_STAGE=placed CHECK_DB=build/qdm_slice/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step "floorplan check fails on planted faults"
+CHECK_DB=build/qdm_slice/2_floorplan.odb CHECK_BAD_DB=build/ci/floorplan_bad.odb \
+    openroad -no_init -no_splash -exit tests/cases/plant_floorplan_faults.tcl
+if CHECK_STAGE=floorplan CHECK_DB=build/ci/floorplan_bad.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then
+    echo "test: the floorplan check passed a database with planted faults"
+    exit 1
+fi
+
+echo
+echo "test: PASS ($(( (SECONDS - start) / 60 )) min)"
