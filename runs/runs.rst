@@ -1,0 +1,54 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Setup figures are for
+core_clk at ss_100C_1v60 with 5% derates and the setup uncertainty. Before the clock
+tree, hold is judged with ideal clocks and is repaired only after the tree. Standard
+cell area leaves out taps and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - p0
+     - a7c264e, ripple-carry adders
+     - Placement
+     - -2.624
+     - -184.2
+     - -0.222 ideal
+     - not routed
+     - not run
+     - not kept
+     - ``placement_tree``
+   * - p1
+     - a7c264e, Kogge-Stone adders
+     - Placement
+     - -2.043
+     - -125.2
+     - -0.223 ideal
+     - not routed
+     - not run
+     - 579,436
+     - ``placement_tree``
+   * - p2
+     - 76859cc, flow of 7957660
+     - Placement
+     - +0.021
+     - 0.000
+     - -0.206 ideal
+     - not routed
+     - not run
+     - 544,229
+     - ``placement_tree``
+
+The model run that set the register defaults and the first synthesis are recorded in
+``model_defaults`` and ``synthesis_sizing``.
