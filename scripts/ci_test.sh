@@ -25,6 +25,24 @@ scripts/xcheck.sh
 step "restore and carrier loop latency"
 scripts/measure_loops.sh
 
+# The own simulations must fail on a planted fault
+step "own simulations fail on planted faults"
+tests/cases/plant_xcheck_fault.sh build/ci/xcheck_bad_rtl
+if scripts/xcheck.sh build/ci/xcheck_bad_rtl; then
+    echo "test: the four-state check passed an RTL copy with an unreset output"
+    exit 1
+fi
+if RESTORE_LIMIT=6 scripts/measure_loops.sh; then
+    echo "test: the latency check passed a restore limit of 6 cycles"
+    exit 1
+fi
+if CARRIER_LIMIT=10 scripts/measure_loops.sh; then
+    echo "test: the latency check passed a carrier loop limit of 10 cycles"
+    exit 1
+fi
+scripts/xcheck.sh
+scripts/measure_loops.sh
+
 # Flow through placement, which stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply
 step "flow through placement"
