@@ -50,5 +50,16 @@ cell area leaves out taps and the macros.
      - 544,229
      - ``placement_tree``
 
+   * - p3
+     - 76859cc, placement density 0.45
+     - Placement, global route probe
+     - +0.002
+     - 0.000
+     - -0.229 ideal
+     - 5 gcells over by 1
+     - not run
+     - 544,290
+     - ``placement_density``
+
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

@@ -12,6 +12,9 @@ read_constraints $func_sdc
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Place globally, timing driven
-global_placement -timing_driven -density 0.60
+# At a target density of 0.60 the placer packed the equalizer into the middle of the centre band at 55 to 61%,
+# which left 12,755 gcells of overflow at global route. At 0.45 the same layer adjustments left 5 gcells, each
+# over by one track at the south macro row's port 1 edge, and setup still met at placement.
+global_placement -timing_driven -density 0.45
 
 save_stage 3_1_global
