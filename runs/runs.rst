@@ -58,7 +58,7 @@ cell area leaves out taps and the macros.
      - -0.229 ideal
      - 5 gcells over by 1
      - not run
-     - 544,290
+     - 551,978
      - ``placement_density``
 
 The model run that set the register defaults and the first synthesis are recorded in

@@ -7,7 +7,7 @@ feedback equalizer, and keeps the converged state of 128 tuned frequencies in ei
 It is one flat block, `qdm_slice`, on sky130hd at 80 MHz, with an AHB-Lite register
 slave at 50 MHz.
 
-![Placed layout of run p2: two rows of four SRAMs facing the center band](runs/layout.png)
+![Placed layout: two rows of four SRAMs facing the center band](runs/layout.png)
 
 The design is **not signed off**. The RTL, testbench and flow through placement are
 complete and closed at placement. The clock tree, routing, GDS and the full sign-off
@@ -15,21 +15,21 @@ run are the open work.
 
 ## Targets and results
 
-Figures come from commit 76859cc (RTL) with the flow of commit 7957660. Placement
-figures use parasitics estimated from placement and ideal clocks.
+Figures come from commit 76859cc (RTL) with the flow of commit 1bee1fd (run p3).
+Placement figures use parasitics estimated from placement and ideal clocks.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | WNS +0.021 ns, TNS 0 at placement | run p2 |
-| Fabric clock | 20 ns, 0.6 ns uncertainty | met at placement (within the WNS above) | run p2 |
-| Hold at ss and ff | 0 ns, 0.05 ns uncertainty | not judged before the clock tree (-0.206 ns with ideal clocks) | run p2 |
-| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC; early sign-off passes sdc and constrained | early sign-off on p2 |
-| Scan shift | 25 MHz, 8 chains | 5,772 scan flops, chains of 809 to 810 flops on core_clk and 106 on ahb_hclk | `check_floorplan` on p2 |
-| Outline | 3:2 at 46% starting utilization | 3,100.86 x 2,067.20 um die, 46.01% | p2 floorplan |
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | WNS +0.002 ns, TNS 0 at placement | run p3 |
+| Fabric clock | 20 ns, 0.6 ns uncertainty | met at placement (within the WNS above) | run p3 |
+| Hold at ss and ff | 0 ns, 0.05 ns uncertainty | not judged before the clock tree (-0.229 ns with ideal clocks) | run p3 |
+| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC; early sign-off passes sdc, constrained and exceptions | early sign-off on p2 |
+| Scan shift | 25 MHz, 8 chains | 5,772 scan flops, chains of 809 to 810 flops on core_clk and 106 on ahb_hclk | `check_floorplan` on p3 |
+| Outline | 3:2 at 46% starting utilization | 3,100.86 x 2,067.20 um die, 46.01% | p3 floorplan |
 | Throughput | at most 11 cycles per symbol | 11 | bench run `test=workload` |
 | Restore from the command register | at most 12 cycles | 7 | `scripts/measure_loops.sh` |
 | Carrier loop | within 11 cycles | 11, bit-exact against the model | `scripts/measure_loops.sh`, `test=workload` |
-| Cells | about 36,000, ceiling 72,000 | 69,509 synthesized, 72,491 placed, at `NUM_CMAC` = 6 | run p2 |
+| Cells | about 36,000, ceiling 72,000 | 69,509 synthesized, 73,610 placed, at `NUM_CMAC` = 6 | run p3 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | sign-off function checks |
 | Coverage | 90% of lines and branches | 100% and 99.85% | sign-off function checks |
 | Routing layers, IR drop, hold buffers, DRC, LVS | met1 to met4, 3%, 8%, clean | not run yet | |
