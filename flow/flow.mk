@@ -98,3 +98,85 @@ flow-early: $(FLOW_RESULTS)/3_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_STAMPS) $(FLOW_VIEWS) $(FLOW_BUILD)/flow/dont_use.txt
+
+# Clock tree, routing and finish
+FLOW_BACKEND := flow/lib/reports.tcl
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+
+INPUTS_cts := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/clock.tcl $(FLOW_SCRIPTS)/cts.tcl \
+  constraints/$(FLOW_DESIGN).func.sdc $(FLOW_RESULTS)/3_place.odb
+INPUTS_grt := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/grt.tcl constraints/$(FLOW_DESIGN).func.sdc \
+  $(FLOW_RESULTS)/4_cts.odb
+INPUTS_route := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(FLOW_RESULTS)/5_1_grt.odb
+INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/stream_gds.py $(FLOW_SCRIPTS)/finish.tcl \
+  constraints/$(FLOW_DESIGN).func.sdc $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(CELL_GDS) $(SRAM_GDS) \
+  $(FLOW_RESULTS)/5_route.odb
+
+BACKEND_TARGETS := cts grt route finish signoff own-faults hold-share banned-cells scan-shift \
+  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.odb
+$(BACKEND_TARGETS): SHELL := /bin/bash
+$(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -ec
+
+.PHONY: cts grt route finish signoff own-faults hold-share banned-cells scan-shift
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_STAMPS)/cts.md5: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_STAMPS)/grt.md5: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_STAMPS)/route.md5: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/finish.md5: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/grt.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_grt.log
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
+
+# The finish stage also writes 6_final.gds, .def, .v and .spef, and saves the database last
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
+
+# Own checks on the final layout
+hold-share: $(FLOW_RESULTS)/6_final.odb
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/check_hold_share.tcl
+
+banned-cells: $(FLOW_RESULTS)/6_final.odb
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/check_banned_cells.tcl
+
+scan-shift: $(FLOW_RESULTS)/6_final.odb
+	scripts/check_scan_shift.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/reports/scan_chains.txt
+
+# Own checks fail on planted faults
+FLOW_FAULTS := $(FLOW_BUILD)/backend/faults
+own-faults: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(FLOW_FAULTS)
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_BAD_DIR=$(FLOW_FAULTS) $(OPENROAD) tests/cases/plant_layout_faults.tcl
+	if CHECK_DB=$(FLOW_FAULTS)/hold_buffers.odb $(OPENROAD) scripts/check_hold_share.tcl > $(FLOW_FAULTS)/hold_share.log 2>&1; then \
+	  echo "own-faults: the hold-share check passed planted hold buffers"; exit 1; fi
+	grep 'hold_share: FAIL: hold buffers take' $(FLOW_FAULTS)/hold_share.log
+	if CHECK_DB=$(FLOW_FAULTS)/banned_cell.odb $(OPENROAD) scripts/check_banned_cells.tcl > $(FLOW_FAULTS)/banned_cells.log 2>&1; then \
+	  echo "own-faults: the banned-cell check passed a planted delay gate"; exit 1; fi
+	grep 'banned_cells: FAIL: 1 instances' $(FLOW_FAULTS)/banned_cells.log
+	python3 tests/cases/plant_scan_break.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/reports/scan_chains.txt $(FLOW_FAULTS)/6_final.v
+	if SCAN_SHIFT_OUT=$(FLOW_FAULTS)/scan_shift scripts/check_scan_shift.sh $(FLOW_FAULTS)/6_final.v \
+	    $(FLOW_RESULTS)/reports/scan_chains.txt > $(FLOW_FAULTS)/scan_shift.log 2>&1; then \
+	  echo "own-faults: the scan shift simulation passed a broken chain"; exit 1; fi
+	grep 'scan_shift: FAIL, 1 chains' $(FLOW_FAULTS)/scan_shift.log
+	@echo "own-faults: every own check fails on its planted fault"
+
+# Sign-off: the command in full, then the project's own checks, each run whatever the others gave
+OWN_CHECKS := xcheck loops check-floorplan hold-share banned-cells scan-shift own-faults
+signoff: $(FLOW_RESULTS)/6_final.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_BUILD)/signoff/$(FLOW_DESIGN) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

@@ -65,5 +65,17 @@ if CHECK_STAGE=floorplan CHECK_DB=build/ci/floorplan_bad.odb openroad -no_init -
     exit 1
 fi
 
+# Banned cells of the kit update, on the placed database and on a copy with a planted delay gate
+step "banned cells"
+CHECK_DB=build/qdm_slice/3_place.odb openroad -no_init -no_splash -exit scripts/check_banned_cells.tcl
+step "banned-cell check fails on a planted cell"
+mkdir -p build/ci/faults
+CHECK_DB=build/qdm_slice/3_place.odb CHECK_BAD_DIR=build/ci/faults \
+    openroad -no_init -no_splash -exit tests/cases/plant_layout_faults.tcl
+if CHECK_DB=build/ci/faults/banned_cell.odb openroad -no_init -no_splash -exit scripts/check_banned_cells.tcl; then
+    echo "test: the banned-cell check passed a database with a planted delay gate"
+    exit 1
+fi
+
 echo
 echo "test: PASS ($(( (SECONDS - start) / 60 )) min)"
