@@ -61,5 +61,16 @@ cell area leaves out taps and the macros.
      - 551,978
      - ``placement_density``
 
+   * - b1 to b5
+     - 76859cc, placement p2
+     - Clock tree, global route
+     - -0.612 (b3, at global route)
+     - -13.3 (b3)
+     - -0.124 ff (b3)
+     - 12,755 (b1), 0 (b3)
+     - not run
+     - not counted
+     - ``backend_trials``
+
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
