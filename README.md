@@ -10,8 +10,9 @@ slave at 50 MHz.
 ![Placed layout: two rows of four SRAMs facing the center band](runs/layout.png)
 
 The design is **not signed off**. The RTL, testbench and flow through placement are
-complete and closed at placement. The clock tree, routing, GDS and the full sign-off
-run are the open work.
+complete and closed at placement. The clock tree and global route have run in trials
+(`runs/backend_trials.rst`); detailed routing, the GDS and the full sign-off run have
+not run yet, so RTL freeze is not declared and the outline is not fixed.
 
 ## Targets and results
 
@@ -32,7 +33,9 @@ Placement figures use parasitics estimated from placement and ideal clocks.
 | Cells | about 36,000, ceiling 72,000 | 69,509 synthesized, 73,610 placed, at `NUM_CMAC` = 6 | run p3 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | sign-off function checks |
 | Coverage | 90% of lines and branches | 100% and 99.85% | sign-off function checks |
-| Routing layers, IR drop, hold buffers, DRC, LVS | met1 to met4, 3%, 8%, clean | not run yet | |
+| Hold buffers | under 8% of cell area | 0.70% after the clock tree on placement p2 | trial b1 |
+| Banned cells of the kit update | none | none in the placed database | `check_banned_cells` on p3 |
+| Routing layers, IR drop, DRC, LVS | met1 to met4, 3%, clean | not run yet | |
 | Kit update ECO | same limits | not started | |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
@@ -51,10 +54,12 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off function checks (testbench, coverage, mutants), the four-state reset check, the loop latencies, the flow through placement, early sign-off and the floorplan check |
+| `make test` | the test command: sign-off function checks (testbench, coverage, mutants), the four-state reset check, the loop latencies, the flow through placement, early sign-off, the floorplan and banned-cell checks, and each own check on a planted fault (17 minutes on 8 threads) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/qdm_slice/` |
-| `make xcheck`, `make loops`, `make check-floorplan` | the project's own checks one at a time |
+| `make cts`, `make grt`, `make route`, `make finish` | back-end stages to `6_final.odb` and its GDS |
+| `make signoff` | every stage, then `signoff run` in full and every own check (hours) |
+| `make xcheck`, `make loops`, `make check-floorplan`, `make banned-cells`, `make hold-share`, `make scan-shift` | the project's own checks one at a time |
 
 `build/` holds every result and is rebuilt from the committed files. A flow stage reruns
 when the content of its inputs changes.
