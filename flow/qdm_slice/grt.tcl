@@ -22,10 +22,6 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.10
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
 
-# Repair antennas on the routed guides first, the SRAM inputs included through the run-time LEF
-# The diodes and their legalization cost 0.3 ns of setup and 0.1 ns of hold when added after timing repair.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-
 # Repair slew and capacitance with global route parasitics, and reroute what legalization moved
 estimate_parasitics -global_routing
 repair_design
@@ -40,6 +36,17 @@ repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# Repair antennas on the routed guides, the SRAM inputs included through the run-time LEF
+# Run before timing repair, the diodes left repair_design rerouting each new buffer for over 45 minutes.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# Repair the hold that the diodes and their legalization cost
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
 
 # Check placement, antennas and supplies
 check_placement -verbose
