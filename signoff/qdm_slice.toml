@@ -57,6 +57,13 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses u_core_reset_sync, so the tester drives the core reset directly and holds it released while the chains shift"
 
+# Inputs that the register slave does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ start a transfer alike, so only htrans[1] is decoded, and every register field lies in the low 24 bits of a write"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

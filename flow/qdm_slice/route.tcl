@@ -5,8 +5,8 @@ source $root/flow/lib/openroad.tcl
 open_stage 5_1_grt
 if {![grt::have_routes]} { error "route: 5_1_grt holds no global route" }
 
-# Route on met1 to met4, leaving met5 to the grid
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
+# Route on the signal layers that prepare_design sets, leaving met5 to the grid
+set route_args [list -droute_end_iter 64 -verbose 1 \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
