@@ -24,7 +24,7 @@
     {"port": "ahb_hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "qdm_slice_tb",
     "files": ["model/qdm_model.sv", "tb/qdm_channel_pkg.sv", "tb/qdm_slice_tb.sv"],

@@ -28,7 +28,7 @@ RTL_FILES = $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".
 
 INPUTS_dont_use := scripts/dont_use.tcl $(CELL_LIBERTY)
 INPUTS_views := scripts/sram_views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef
-INPUTS_synth = $(FLOW_COMMON) $(FLOW_SCRIPTS)/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(CELL_LIBERTY) \
+INPUTS_synth = $(FLOW_COMMON) $(FLOW_SCRIPTS)/synth.tcl $(FLOW_BUILD)/flow/synth_keys.txt $(RTL_FILES) $(CELL_LIBERTY) \
   $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lib
 INPUTS_floorplan := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_RESULTS)/1_synth.v
 INPUTS_pins := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/pins.tcl scripts/pin_order.tcl $(FLOW_RESULTS)/2_1_floorplan.odb
@@ -59,7 +59,14 @@ $(FLOW_STAMPS)/%.md5: flow-force
 	@md5sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
 
-$(FLOW_STAMPS)/synth.md5: $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef
+$(FLOW_STAMPS)/synth.md5: $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef $(FLOW_BUILD)/flow/synth_keys.txt
+
+# Keys of design.json that synthesis reads, so that a change to the bench list leaves the layout alone
+SYNTH_KEYS := import json, sys; design = json.load(open(sys.argv[1])); print(json.dumps({key: design.get(key) for key in ("top", "files", "inc", "defines")}, indent=1))
+$(FLOW_BUILD)/flow/synth_keys.txt: flow-force
+	@mkdir -p $(@D)
+	@$(or $(PYTHON_EXE),python3) -c '$(SYNTH_KEYS)' $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(FLOW_STAMPS)/floorplan.md5: $(FLOW_RESULTS)/1_synth.v $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef
 $(FLOW_STAMPS)/pins.md5: $(FLOW_RESULTS)/2_1_floorplan.odb
 $(FLOW_STAMPS)/power.md5: $(FLOW_RESULTS)/2_2_pins.odb
@@ -109,24 +116,28 @@ INPUTS_cts := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/clock.tcl $(FLOW_SCRIPTS
 INPUTS_grt := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/grt.tcl constraints/$(FLOW_DESIGN).func.sdc \
   $(FLOW_RESULTS)/4_cts.odb
 INPUTS_route := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(FLOW_RESULTS)/5_1_grt.odb
+INPUTS_eco := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/eco.tcl constraints/$(FLOW_DESIGN).func.sdc \
+  $(FLOW_RESULTS)/5_route.odb
 INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/stream_gds.py $(FLOW_SCRIPTS)/finish.tcl \
   constraints/$(FLOW_DESIGN).func.sdc $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(CELL_GDS) $(SRAM_GDS) \
   $(FLOW_RESULTS)/5_route.odb
 
-BACKEND_TARGETS := cts grt route finish signoff own-faults hold-share banned-cells scan-shift \
-  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.odb
+BACKEND_TARGETS := cts grt route eco finish signoff own-faults hold-share banned-cells scan-shift \
+  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_final.odb
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -ec
 
-.PHONY: cts grt route finish signoff own-faults hold-share banned-cells scan-shift
+.PHONY: cts grt route eco finish signoff own-faults hold-share banned-cells scan-shift
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_eco.odb
 finish: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_STAMPS)/cts.md5: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_STAMPS)/grt.md5: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_STAMPS)/route.md5: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/eco.md5: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_STAMPS)/finish.md5: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
@@ -137,6 +148,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.md5
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.md5
 	$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_STAMPS)/eco.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco.log
 
 # The finish stage also writes 6_final.gds, .def, .v and .spef, and saves the database last
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.md5
@@ -171,10 +185,11 @@ own-faults: $(FLOW_RESULTS)/6_final.odb
 	@echo "own-faults: every own check fails on its planted fault"
 
 # Sign-off: the command in full, then the project's own checks, each run whatever the others gave
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := xcheck loops check-floorplan hold-share banned-cells scan-shift own-faults
 signoff: $(FLOW_RESULTS)/6_final.odb
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_BUILD)/signoff/$(FLOW_DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FLOW_BUILD)/signoff/$(FLOW_DESIGN) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \

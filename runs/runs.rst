@@ -72,5 +72,36 @@ cell area leaves out taps and the macros.
      - not counted
      - ``backend_trials``
 
+   * - f1 clock tree
+     - 76859cc, flow of 8148cfc, placement p3
+     - Clock tree
+     - +0.301
+     - 0.000
+     - +0.050 ff
+     - not routed
+     - not run
+     - 583,980
+     - ``first_pass``
+   * - f1 global route
+     - the same
+     - Global route with repair
+     - -0.397
+     - -5.204
+     - +0.020 ff
+     - 0
+     - not run
+     - 621,594
+     - ``first_pass``
+   * - f1 sign-off
+     - the same
+     - Detailed route, GDS, full sign-off
+     - -0.444 (sign-off, ss, max RC)
+     - -0.910 (4 endpoints)
+     - -0.082 ss, -0.027 tt
+     - 0
+     - 0 router markers, 0 DRC, LVS clean, 8 antenna nets
+     - 623,591
+     - ``first_pass``
+
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
