@@ -3,7 +3,10 @@ First pass to GDS and sign-off
 
 Run f1 took the frozen RTL from synthesis to a GDS and through the whole sign-off in
 both modes at every corner. The stages ran as make targets, one after another, from an
-empty ``build/`` on commit 8148cfc with the RTL of 76859cc, at 8 OpenROAD threads:
+empty ``build/`` on commit 8148cfc with the RTL of 76859cc, at 8 OpenROAD threads. While
+they ran, the synthesis stage's hash was narrowed from the whole ``design.json`` to the
+keys that synthesis reads, and the bench list changed. The stages already built were kept
+by date, because synthesis reads none of what changed:
 
 .. list-table::
    :header-rows: 1
