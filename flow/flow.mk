@@ -116,11 +116,11 @@ INPUTS_cts := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/clock.tcl $(FLOW_SCRIPTS
 INPUTS_grt := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/grt.tcl constraints/$(FLOW_DESIGN).func.sdc \
   $(FLOW_RESULTS)/4_cts.odb
 INPUTS_route := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(FLOW_RESULTS)/5_1_grt.odb
-INPUTS_eco := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/eco.tcl constraints/$(FLOW_DESIGN).func.sdc \
+INPUTS_eco := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/$(FLOW_DESIGN).func.sdc \
   $(FLOW_RESULTS)/5_route.odb
-INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/stream_gds.py $(FLOW_SCRIPTS)/finish.tcl \
+INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/stream_gds.py $(FLOW_SCRIPTS)/finish.tcl \
   constraints/$(FLOW_DESIGN).func.sdc $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(CELL_GDS) $(SRAM_GDS) \
-  $(FLOW_RESULTS)/5_route.odb
+  $(FLOW_RESULTS)/5_eco.odb
 
 BACKEND_TARGETS := cts grt route eco finish signoff own-faults hold-share banned-cells scan-shift \
   $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_final.odb
@@ -138,7 +138,7 @@ $(FLOW_STAMPS)/cts.md5: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_STAMPS)/grt.md5: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_STAMPS)/route.md5: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_STAMPS)/eco.md5: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_STAMPS)/finish.md5: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_STAMPS)/finish.md5: $(FLOW_RESULTS)/5_eco.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
@@ -152,7 +152,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.md5
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_STAMPS)/eco.md5
 	$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco.log
 
-# The finish stage also writes 6_final.gds, .def, .v and .spef, and saves the database last
+# The finish stage also writes 6_final.gds, .def, .v and a SPEF for each corner, and saves the database last
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.md5
 	$(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl 2>&1 | tee $(FLOW_LOGS)/6_final.log
 

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/reports.tcl
+source $root/flow/lib/extract.tcl
 open_stage 5_route
 
 # Read the functional constraints against the built tree, with scan and test left free
@@ -12,24 +13,9 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Extract at maximum RC for the slow corner and at minimum RC for the fast one
-# The technology LEF has no cut resistance, so each cut layer gets the kit's resistance per cut in ohms.
-set rcx_rules $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-proc extract_corners {name} {
-  global rcx_rules results
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  foreach {corner rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $rcx_rules.$rc.calibre
-    write_spef $results/${name}_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/${name}_$corner.spef
-  }
-}
-extract_corners 5_route
+# Time the routed wires as sign-off extracts them, extracted in a session of its own
+exec env EXTRACT_STAGE=5_route openroad -no_init -no_splash -exit $root/flow/qdm_slice/extract.tcl >@ stdout 2>@ stderr
+read_corners 5_route
 report_stage_timing eco_before
 
 # Record each signal net's pins and where their cells stand
@@ -117,11 +103,12 @@ if {![design_is_routed -verbose]} { error "eco: some nets are not routed" }
 global_connect
 check_supplies
 
+save_stage 5_eco
+
 # Report timing on the new wires
 extract_corners 5_eco
+read_corners 5_eco
 report_stage_timing eco
-
-save_stage 5_eco
 
 # Report the functional mode alone, as sign-off times it
 report_functional_timing eco

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/reports.tcl
-open_stage 5_route
+source $root/flow/lib/extract.tcl
+open_stage 5_eco
 
 # Fill the free sites
 set fillers [lmap size {8 4 2 1} {format sky130_fd_sc_hd__fill_%d $size}]
@@ -31,11 +32,8 @@ set ::flow_free_test 1
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef -corner slow $results/6_final.spef
-read_spef -corner fast $results/6_final.spef
+extract_corners 6_final
+read_corners 6_final
 report_clock_tree $reports/final_tree.txt
 report_stage_timing final
 
