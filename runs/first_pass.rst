@@ -142,8 +142,8 @@ Each miss is in ``signoff/pending`` with its figure.
 Not run or not checked
 ----------------------
 
-- The timing ECO was not part of run f1. Its first run on the f1 routing is recorded in
-  ``runs/timing_eco.rst`` where it has run.
+- The timing ECO was not part of run f1. Its runs on the f1 routing, and the partial
+  sign-off of the result (run f2), are in ``timing_eco``.
 - The flow times hold only at ss and ff. Sign-off also times it at tt, where the same
   scan data path missed by 0.027 ns.
 - The clock tree was not rebuilt after the clock slew and port skew misses were seen.

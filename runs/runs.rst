@@ -102,6 +102,16 @@ cell area leaves out taps and the macros.
      - 0 router markers, 0 DRC, LVS clean, 8 antenna nets
      - 623,591
      - ``first_pass``
+   * - f2 ECO sign-off
+     - 76859cc, flow of c2cf017, routing of f1
+     - Timing ECO, GDS, sign-off without drc, lvs and function checks
+     - +0.099 (flow), setup met (sign-off)
+     - 0.000
+     - -0.102 ff, -0.122 tt, -0.027 ss
+     - 0
+     - 0 router markers, DRC and LVS not run, 1 antenna net
+     - 624,379
+     - ``timing_eco``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
