@@ -94,7 +94,8 @@ logic and timing check but drc and lvs, which were left out for time, and withou
 function checks, whose RTL and bench did not change (``--only`` lock, design, size,
 structure, equiv, crossings, placement, macros, grid, routing, antenna, power, ir,
 parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, at 8 cores).
-The verdict is PARTIAL. DRC and LVS of the f2 GDS have not been run.
+The verdict is PARTIAL. A second run of lvs alone on the f2 GDS passed (10 of 10 items,
+SRAMs as black boxes); drc on the f2 GDS had not finished when this was written.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,8 @@ power and every function and logic check pass there. The timing ECO stage then r
 the f1 routing against sign-off's own extraction (run f2, `runs/timing_eco.rst`): setup
 now passes at every corner, and hold misses on one scan link, clock slew and port skew,
 167 slew and 17 capacitance misses, and one antenna net remain. Each miss stands in
-`signoff/pending` with its figure. DRC and LVS have not yet been run on the f2 GDS.
+`signoff/pending` with its figure. LVS passes on the f2 GDS; DRC has been run on the f1
+GDS only.
 
 **RTL freeze** is declared on the RTL of commit 76859cc, unchanged since. From here on,
 an RTL change needs a reason from a report, a review or a failing test. The 46% outline
@@ -47,7 +48,7 @@ source says so, and otherwise from the full sign-off of run f1 (flow of 8148cfc)
 | Routing layers | met1 to met4 | met1 to met4, 0 router markers | sign-off routing, run f1 |
 | IR drop | 3% per rail | pass, fed at both ends of every met5 strap, 3 mW per SRAM | sign-off, runs f1 and f2 |
 | Power | | 121.6 mW on the workload | sign-off, runs f1 and f2 |
-| DRC, LVS | clean | clean on the f1 GDS (SRAMs as black boxes), not run on f2 | sign-off, run f1 |
+| DRC, LVS | clean | DRC clean on the f1 GDS, LVS clean on f1 and f2 (SRAMs as black boxes) | sign-off, runs f1 and f2 |
 | Antennas | none | 1 net into SRAM 5 (8 in f1) | sign-off, run f2 |
 | Kit update ECO | same limits | not started | |
 
