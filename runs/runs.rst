@@ -109,7 +109,7 @@ cell area leaves out taps and the macros.
      - 0.000
      - -0.102 ff, -0.122 tt, -0.027 ss
      - 0
-     - 0 router markers, DRC and LVS not run, 1 antenna net
+     - 0 router markers, LVS clean, DRC not finished, 1 antenna net
      - 624,379
      - ``timing_eco``
 
