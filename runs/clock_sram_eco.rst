@@ -84,10 +84,10 @@ incremental view. It rerouted 717 nets clean, but 165 nets then broke the antenn
 diodes had guarded the long shared wires, which now end on the new buffers' inputs. The
 cause of the crash was not found; both crashed runs had removed diodes.
 
-What the stage now does
------------------------
+What the f4 stage did
+---------------------
 
-``make eco`` (``flow/qdm_slice/eco.tcl`` with ``flow/lib/eco_repair.tcl``), on the
+The f4 stage (``flow/qdm_slice/eco.tcl`` with ``flow/lib/eco_repair.tcl``), on the
 routed database and on parasitics extracted as sign-off extracts them:
 
 1. a buffer that drives one SRAM clock pin alone moves beside that pin;
@@ -144,6 +144,7 @@ The SRAM pins themselves no longer appear among the slew misses, and hold is met
 flow's corners, but the long shared wires that now end on the new buffers carry the old
 diodes and were repaired before routing, on estimates (OpenROAD: "no estimated
 parasitics"), so their slew grew: more slew misses in all, most of them diode pins on a
-few nets. The stage is therefore not kept as it is. It needs a slew and capacitance
-repair on the extracted routed database, in its second round, before it can replace the
-f2 stage.
+few nets. The stage is therefore not kept: the ECO stage went back to its f2 form (the one
+of runs f2 and f3), and the f4 stage stays in commit fafe89d. It needs a slew
+and capacitance repair on the extracted routed database, in its second round, before it
+can replace the f2 stage.

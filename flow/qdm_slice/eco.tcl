@@ -4,8 +4,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/reports.tcl
 source $root/flow/lib/extract.tcl
-source $root/flow/lib/clock.tcl
-source $root/flow/lib/eco_repair.tcl
 open_stage 5_route
 
 # Read the functional constraints against the built tree, with scan and test left free
@@ -34,18 +32,8 @@ proc net_signatures {} {
   }
   return $signatures
 }
-
 set before [net_signatures]
-set places [instance_places]
 global_route -start_incremental
-
-# SRAM clock pins: the clock tree step placed their pad buffers at the macros' origins
-place_macro_clock_drivers 30
-
-# SRAM pins: a buffer beside each input on a net that reaches beyond 100 um, which also keeps the long
-# wires off the pins' antenna rule, and beside each output whose loads lie beyond 60 um. The diodes on
-# those nets stay: they now guard the long wires where they end on the new buffers.
-buffer_macro_pins [macro_pin_plan 100 60] sky130_fd_sc_hd__buf_4
 
 # Buffer each SRAM input that still breaks the antenna rule, beside its pin
 # Diodes did not clear these nets in three rounds, because one long met4 wire ends on the macro pin.
@@ -77,7 +65,7 @@ repair_design
 
 # Repair setup at the slow corner in the functional mode, as sign-off times it
 # With scan_en free, the worst endpoints are scan enables behind hold buffers, which stopped the repair there.
-unset -nocomplain ::flow_free_test
+unset ::flow_free_test
 read_constraints $func_sdc
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
@@ -85,70 +73,39 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 set ::flow_free_test 1
 read_constraints $func_sdc
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-legalise_changed $places $tie_cell
+detailed_placement
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved, route those nets again and repair their antennas
-proc reroute_changed {before round} {
-  global reports results
-  set rerouted 0
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+# Remove the wires of every net whose pins changed or moved, and route those nets again
+set rerouted 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  puts "eco: round $round, $rerouted nets lose their wires"
-  # Global routing is let finish with overflow, which the detailed router then meets on the real tracks:
-  # a trial that also split clock buffers overflowed by 2,600 gcell edges here, and routed clean.
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
+}
+puts "eco: $rerouted nets lose their wires"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10]
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# Repair the antennas of the rerouted nets
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  puts "eco: antenna round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   detailed_route {*}$route_args
-  if {$round == 1} { write_db $results/5_eco_unrepaired.odb }
-  for {set pass 1} {$pass <= 2 && [check_antennas]} {incr pass} {
-    puts "eco: round $round, antenna pass $pass"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $reports/eco_antennas.txt
-  if {![design_is_routed -verbose]} { error "eco: some nets are not routed" }
-  global_connect
-  check_supplies
 }
-reroute_changed $before 1
-save_stage 5_eco_routed
+check_antennas -report_file $reports/eco_antennas.txt
+if {![design_is_routed -verbose]} { error "eco: some nets are not routed" }
+global_connect
+check_supplies
 
-# Time the rerouted database, extracted in a session of its own, and repair once more where it misses
-# In f2 a scan link whose net antenna repair had rerouted missed hold by 0.12 ns at sign-off.
-exec env EXTRACT_STAGE=5_eco_routed openroad -no_init -no_splash -exit $root/flow/qdm_slice/extract.tcl >@ stdout 2>@ stderr
-read_corners 5_eco_routed
-report_stage_timing eco_routed
-set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene slow])}]
-unset -nocomplain ::flow_free_test
-read_constraints $func_sdc
-set setup [sta::worst_slack -max -scene slow]
-puts [format "eco: routed setup %.3f ns in the functional mode, hold %.3f ns with scan free" $setup $hold]
-if {$setup < 0 || $hold < 0.02} {
-  set before [net_signatures]
-  set places [instance_places]
-  global_route -start_incremental
-  if {$setup < 0} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
-  set ::flow_free_test 1
-  read_constraints $func_sdc
-  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-  legalise_changed $places $tie_cell
-  check_placement -verbose
-  reroute_changed $before 2
-}
-file delete $results/5_eco_unrepaired.odb $results/5_eco_routed.odb $results/5_eco_routed_slow.spef $results/5_eco_routed_fast.spef
 save_stage 5_eco
 
 # Report timing on the new wires
-set ::flow_free_test 1
-read_constraints $func_sdc
 extract_corners 5_eco
 read_corners 5_eco
 report_stage_timing eco
