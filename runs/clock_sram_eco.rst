@@ -140,11 +140,40 @@ sign-off run):
      - 0.93% of cell area
      - 0.92%
 
-The SRAM pins themselves no longer appear among the slew misses, and hold is met at the
-flow's corners, but the long shared wires that now end on the new buffers carry the old
-diodes and were repaired before routing, on estimates (OpenROAD: "no estimated
-parasitics"), so their slew grew: more slew misses in all, most of them diode pins on a
-few nets. The stage is therefore not kept: the ECO stage went back to its f2 form (the one
-of runs f2 and f3), and the f4 stage stays in commit fafe89d. It needs a slew
-and capacitance repair on the extracted routed database, in its second round, before it
-can replace the f2 stage.
+A ``signoff run`` of the f4 layout (``--only`` lock, design, parasitics, corners, slack,
+clocks, electrical, antenna and routing, 6 jobs, 10 min; no drc, lvs or function
+checks) judged it so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run f3 (the f2 stage)
+     - Run f4
+   * - slack
+     - setup +0.099 ns; hold -0.122 ns at tt on one scan link
+     - pass in both modes at every corner: setup +0.053 ns, hold +0.041 ns (the open
+       row of ``signoff/pending`` then fails the check, since nothing misses under it)
+   * - electrical
+     - 167 slew and 17 capacitance misses at ss
+     - 432 slew misses at ss (26 at tt), worst 3.067 ns on the diodes of one write-data
+       net; 17 capacitance misses at ss, ``dout1[14]`` of SRAM 0 at 76 fF at tt
+   * - antenna
+     - 1 net (``din0[10]`` of SRAM 5)
+     - 2 nets: one on met3 into a multiplier operand register (ratio 5,444 against
+       4,687), one on met1 into a new SRAM input buffer (1,558 against 400)
+   * - clocks
+     - slew 589 ps on 914 pins, port skew 0.953 ns
+     - unchanged (586 ps, 0.957 ns)
+   * - routing, parasitics, corners, lock, design
+     - pass
+     - pass
+
+The SRAM pins themselves no longer appear among the slew misses, and hold is met, but
+the long shared wires that now end on the new buffers carry the old diodes and were
+repaired before routing, on estimates (OpenROAD: "no estimated parasitics"), so their
+slew grew: more slew misses in all, most of them diode pins on a few nets. The stage is
+therefore not kept as it is: the ECO stage went back to its f2 form (the one of runs f2
+and f3), and the f4 stage stays in commit fafe89d. It needs a slew and capacitance repair
+on the extracted routed database, in its second round, before it can replace the f2
+stage.

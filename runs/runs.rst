@@ -113,5 +113,26 @@ cell area leaves out taps and the macros.
      - 624,379
      - ``timing_eco``
 
+   * - f3 clean sign-off
+     - 76859cc, flow of e17010c, clean checkout
+     - Every stage from an empty build, GDS, full sign-off, own checks
+     - +0.099 (sign-off, ss, max RC)
+     - 0.000
+     - -0.122 tt, -0.102 ff, -0.027 ss
+     - 0
+     - 0 router markers, 0 DRC, LVS clean, 1 antenna net
+     - 624,379
+     - ``clean_signoff``
+   * - f4 ECO trial
+     - 76859cc, flow of fafe89d, routing of f1
+     - SRAM pin ECO, GDS, sign-off of slack, clocks, electrical and antenna
+     - +0.053 (sign-off)
+     - 0.000
+     - +0.041 (sign-off, every corner)
+     - 0
+     - 0 router markers, 2 antenna nets, DRC not run
+     - 629,710
+     - ``clock_sram_eco``
+
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
