@@ -7,6 +7,7 @@ SHELL := /bin/bash
 CONFIG := signoff/qdm_slice.toml
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: test bench functional xcheck loops sincos check-floorplan
 
