@@ -1,0 +1,400 @@
+Garmisch-QDM slice integration
+==============================
+
+``qdm_slice`` is the warm-start QAM demodulator hardened as one block on sky130hd, with
+eight 512x32 SRAMs inside, routed on met1 to met4 and fed by met5 straps. It takes samples from
+the polyphase resampler at its west edge, hands decisions to the FEC decoder at its east
+edge, and is configured over AHB-Lite at its south edge. This guide tells you how to place
+it, connect it and close timing to it. Every figure below names the run that made it. Run
+f3 is the current layout. Its sign-off verdict is SIGNOFF OPEN, so the block is not signed
+off yet (section Open items).
+
+Outline and placement
+---------------------
+
+The die is 3,100.86 x 2,067.20 um with its origin at the lower left corner (run f3). Place
+the block unrotated (R0), with the resampler to its west and the FEC decoder to its east.
+The met5 straps then run east to west and meet your straps at both side edges.
+
+The LEF abstract obstructs every layer from li1 to met5 over the whole width and from
+y = 0 to 2,045.68 um, so no chip wiring may cross the block. Only the top 21.52 um strip is
+free of shapes. The SRAMs stand in two rows of four, the lower row at y = 184.56 to
+601.10 um and the upper row mirrored at y = 1,531.00 to 1,947.54 um. The logic and the west
+and east pins lie in the band between the rows.
+
+Pins
+----
+
+Every signal pin sits on the die edge, 2 um deep (run f3). Pins on the side edges are
+met3, 2.00 x 0.30 um, at a 6.8 um pitch. Pins on the south edge are met2, 0.14 x 2.00 um,
+at a 4.6 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Ports
+     - Order
+   * - West
+     - 56, met3, y = 878.90 to 1,252.90 um
+     - ``rs_phase``, ``rs_rate``, ``rs_corr_valid``, ``core_rst_n``, ``core_clk``,
+       ``rs_valid``, ``rs_i``, ``rs_q``, north to south
+     - Resampler pin order
+   * - East
+     - 17, met3, y = 1,011.50 to 1,120.30 um
+     - ``fec_valid``, ``fec_symbol``, ``fec_soft``, north to south
+     - FEC pin order
+   * - South
+     - 106, met2
+     - AHB-Lite slave in the middle (x = 1,364.13 to 1,764.33 um), led by ``ahb_hclk``
+       and ``ahb_hresetn`` at its west end. Chain 3, ``scan_en``, ``test_mode`` and
+       chain 7 stand west of it, and the other chains' pairs are spread under the core
+     - LEF abstract
+
+The two pin order documents give each pin's position, order, clock and budget. They are
+generated from the signed database by ``make pin-orders``. After a new layout, run it again
+and ``git diff --exit-code`` on the two documents tells you whether they were current.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional mode
+     - Shift mode
+     - Driver assumed at the port
+   * - ``core_clk``
+     - west edge
+     - 12.5 ns (80 MHz), uncertainty 0.4 ns setup, 0.05 ns hold
+     - 40 ns (25 MHz)
+     - ``sky130_fd_sc_hd__clkbuf_8``
+   * - ``ahb_hclk``
+     - south edge
+     - 20.0 ns (50 MHz), uncertainty 0.6 ns setup, 0.05 ns hold
+     - 40 ns (25 MHz)
+     - ``sky130_fd_sc_hd__clkbuf_8``
+
+The two clocks are asynchronous. Every crossing between them inside the block is a
+handshake through a two-flop synchronizer, bounded by one core period, so you need no
+phase relation between them.
+
+The table below gives the insertion delay from each clock port to the registers and to the
+SRAM clock pins. It was measured on the database of run f3 with ``make
+clock-insertion``, on the views' parasitics with the functional constraints (5% derates,
+the drivers above). The mean is taken midway between the early and the late arrival of
+each pin, as the port budgets count it. The means equal sign-off's clock arrival figures of
+run f3 to the picosecond.
+
+.. list-table:: Insertion delay in ns, run f3
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, 5,666 registers: earliest, mean, latest
+     - ``core_clk``, 16 SRAM clock pins: earliest, mean, latest
+     - ``ahb_hclk``, 106 registers: earliest, mean, latest
+   * - ss_100C_1v60
+     - 3.715, 4.453, 5.952
+     - 4.097, 4.835, 6.297
+     - 1.685, 1.838, 2.064
+   * - tt_025C_1v80
+     - 2.109, 2.498, 3.301
+     - 2.327, 2.754, 3.640
+     - 0.946, 1.026, 1.147
+   * - ff_n40C_1v95
+     - 1.367, 1.612, 2.093
+     - 1.512, 1.793, 2.375
+     - 0.638, 0.691, 0.772
+
+Balance your tree so that the resampler's and the FEC decoder's interface registers are
+clocked at the mean ``core_clk`` arrival of the block, and the AHB master's registers at
+the mean ``ahb_hclk`` arrival. The Liberty models contain these latencies in their arcs,
+so a chip timing run with them sees the offset directly.
+
+Resets
+------
+
+``core_rst_n`` resets the core domain and ``ahb_hresetn`` the fabric domain. Both are
+active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Timing at the port
+   * - ``core_rst_n``
+     - asynchronous
+     - asynchronous, synchronized inside, so the core domain is out of reset two core
+       edges later
+     - ``set_max_delay`` 12.5 ns from the port, no hold check
+   * - ``ahb_hresetn``
+     - asynchronous
+     - synchronous to ``ahb_hclk``
+     - 9.0 ns input budget, like the other AHB inputs (recovery and removal)
+
+Keep both clocks running while a reset is asserted, since each reset reaches the other
+domain through a synchronizer. Either reset may be asserted alone, and the two may be
+released in either order. After a release, hold off the first AHB transfer for 10 fabric
+cycles after the core domain leaves reset (6 when only the core domain was reset).
+Earlier transfers can get the ERROR response. The interface specification gives each case in its section Resets.
+
+Port budgets
+------------
+
+A budget is the external delay in the block's constraints, counted from the mean clock
+arrival at the block's registers. It is the time that the neighbour may use outside the
+block. The block takes the rest of the period, and its sign-off of run f3 met setup at
+every corner with these budgets.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input, max and min (ns)
+     - Output, max and min (ns)
+     - Left to the block (ns)
+   * - Resampler
+     - ``rs_valid``, ``rs_i``, ``rs_q`` in; ``rs_corr_valid``, ``rs_rate``, ``rs_phase``
+       out
+     - ``core_clk``
+     - 8.1, 0.0
+     - 8.1, 0.0
+     - 4.4
+   * - FEC decoder
+     - ``fec_valid``, ``fec_symbol``, ``fec_soft`` out
+     - ``core_clk``
+     -
+     - 5.6, 0.0
+     - 6.9
+   * - AHB-Lite
+     - every ``ahb_*`` port but the clock, ``ahb_hresetn`` included
+     - ``ahb_hclk``
+     - 9.0, 0.0
+     - 9.0, 0.0
+     - 11.0
+   * - Scan, chains 0 to 6, and test controls
+     - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 6.25, 0.0
+     - 6.25, 0.0
+     - 6.25
+   * - Scan, chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ahb_hclk``
+     - 10.0, 0.0
+     - 10.0, 0.0
+     - 10.0
+
+In shift mode every port has 16.0 ns of the 40 ns period, with a minimum of 0.0 ns. Inputs
+are timed with a ``sky130_fd_sc_hd__buf_2`` driver and outputs with a 20 fF load.
+
+Your side must close the following:
+
+- Setup. Each input must arrive at its pin within its maximum budget of the mean clock
+  arrival, at the slow corner. Each output is valid at the pin by the time that the block
+  takes, and your capturing register gets the maximum budget for its wire, its logic and
+  its setup.
+- Hold. A minimum of 0.0 ns means that an input must not change before the mean clock
+  arrival at the block's registers, and that an output holds until then. A neighbour
+  clocked earlier than the block's mean arrival eats into this, so check hold at the fast
+  corner with the models or the netlist and SPEF.
+- ``core_rst_n`` needs no relation to a clock in functional mode.
+
+Scan and test mode
+------------------
+
+The block holds 5,772 mux-D scan flops in eight chains (run f3). No chain mixes clocks,
+so there are no lock-up latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 6
+     - ``core_clk``
+     - 809 or 810 each (809, 809, 810, 809, 810, 809, 810)
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 7
+     - ``ahb_hclk``
+     - 106
+     - ``scan_in[7]``, ``scan_out[7]``
+
+In functional mode tie or drive ``scan_en`` and ``test_mode`` to 0. To shift, set both to
+1 and run both clocks at 25 MHz. ``scan_en`` opens every clock gate, and ``test_mode``
+bypasses the core reset synchronizer, so that ``core_rst_n`` resets the core domain
+directly. Hold ``core_rst_n`` high while the chains shift. A shift through all eight
+chains was simulated on the final netlist of run f3 (``make scan-shift``). The block was
+timed in the functional and the shift mode only, and capture with ``test_mode`` high was not
+timed as a mode of its own.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal (signed off from
+1.60 V at ss to 1.95 V at ff). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them
+inside. The grid has met1 rails, met4 straps and met5 straps. The met5 straps are 3.2 um
+wide and cross the die from west to east.
+
+.. list-table:: met5 straps, run f3
+   :header-rows: 1
+
+   * - Net
+     - met5 straps
+     - Strap centres (y, um)
+     - Pins
+   * - ``VDD``
+     - 37
+     - 76.16 to 2,034.56, every 54.4
+     - 1.6 x 3.2 um at each end, x = 0 to 1.6 and 3,099.26 to 3,100.86
+   * - ``VSS``
+     - 37
+     - 48.96 to 2,007.36, every 54.4
+     - as for ``VDD``
+
+Feed every strap at both ends, on met5, from your own straps or ring. Sign-off computed
+the IR drop with a supply at each of these 74 pin ends per net (at x = 1.60 and
+3,099.26 um), and the figures below hold only when you connect them all.
+
+Power and IR drop
+-----------------
+
+The figures come from the sign-off of run f3, at tt_025C_1v80 on the testbench workload
+(``test=workload``) at 80 and 50 MHz, with activity from a simulation without cell delays,
+so glitch power is left out. The SRAM has only a typical view, and sign-off adds an assumed
+3 mW for each SRAM to what that view gives. Every figure that includes the SRAMs is
+therefore an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value, run f3
+   * - Total power
+     - 121.6 mW (estimate)
+   * - SRAMs
+     - 59.5 mW (estimate), of which 35.5 mW comes from the SRAM's typical view and
+       24.0 mW is the assumed 3 mW for each of the eight
+   * - Clock network
+     - 17.5 mW
+   * - Leakage
+     - 0.14 mW (estimate), nearly all of it the SRAMs' typical view
+   * - Static IR drop, ``VDD``
+     - 0.41% (7.32 mV), limit 3% (estimate)
+   * - Static IR drop, ``VSS``
+     - 0.39% (7.11 mV), limit 3% (estimate)
+
+The total power is recorded with the run's other sign-off figures in the runs folder.
+
+Channel changes
+---------------
+
+The block saves and restores the loop state of each channel, and it relies on the
+channelizer that feeds the resampler to behave as follows at every channel change. The
+specification gives the reasons in its sections Retune and Hold.
+
+- Stop the samples and let the pipeline drain for 32 core cycles. Then set ``CTRL.HOLD``
+  before the channelizer switches to the new channel, so that the state saved for the old
+  channel is not adapted by the new channel's samples.
+- Write ``RETUNE`` with the new index. The block drops every sample from cycle 1 to cycle 7
+  of the channel change and accepts samples again from cycle 8. Cycle 0 comes 3 to 5 core
+  cycles after the AHB data phase of the write starts.
+- Resume each channel at the carrier phase it had when the block left it. The restore
+  check passes only when the carrier phase is close to the saved one (within about
+  2 degrees with 256-QAM in the model), and a step of 4 to 45 degrees mostly falls back to
+  blind acquisition.
+- Keep the timing step at the restart within two samples at the maximum rate, which the
+  input FIFO absorbs.
+
+Kit update
+----------
+
+The kit update bans 27 cell types (delay buffers, drive-1 clock buffers and inverters, and
+the 2111 gates) and raises the capacitance of met1 to met3 by 10% in the layer RC and the
+extraction rules. The final database of run f3 holds none of the banned cells (``make
+banned-cells``). The layout of run f3 was extracted with the kit's rules from before the
+update.
+
+The ECO that brings the layout onto the kit update had not been run when this guide was
+written. Its run record, with what it changed, will be in the runs folder, and ``make
+views-eco`` builds its views with the updated extraction rules.
+
+Open items
+----------
+
+The sign-off of run f3 leaves four checks open, each with its figure in the project's
+pending list. Setup is met at every corner, and DRC, LVS, IR drop and the function checks
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Open item, run f3
+   * - slack
+     - hold misses by 0.122 ns at tt on one scan link, into ``ss_write_data[9]``
+   * - clocks
+     - clock-pin slew reaches 589 ps at tt against 150 ps, and the block's port registers
+       spread by up to 0.953 ns from the mean arrival at ss
+   * - electrical
+     - 167 slew and 17 capacitance misses at ss
+   * - antenna
+     - one net into SRAM 5
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the signed database into ``build/views/qdm_slice``,
+then those of the ECO database into ``build/views/qdm_slice_eco``. Until the ECO database
+exists, that second part stops with a message that names the missing file. ``make
+views-main`` builds the first part alone. The file names below are those of the first
+part, and the ECO's carry ``qdm_slice_eco`` in their place. The cell is ``qdm_slice`` in
+both. The views are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``qdm_slice.gds``
+     - layout, a copy of the final GDS
+   * - ``qdm_slice.lef``
+     - abstract (``write_abstract_lef -bloat_occupied_layers``)
+   * - ``qdm_slice.v``
+     - final netlist, fill and tap cells included
+   * - ``qdm_slice_CORNER.spef``
+     - parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted as sign-off
+       extracts, with the kit's max, nom and min rules and its resistance per cut (the
+       ECO's with the kit update's rules)
+   * - ``qdm_slice_CORNER.lib``
+     - timing model of the functional mode at each corner
+   * - ``qdm_slice_shift_CORNER.lib``
+     - timing model of the shift mode at each corner
+   * - ``qdm_slice.func.sdc``, ``qdm_slice.shift.sdc``
+     - the block's constraints by mode, self-contained: clocks, case analysis, drivers and
+       loads, derates, the budgets as numbers against a fixed reference register, and the
+       exceptions
+
+The SPEF files of run f3 equal sign-off's, line for line past the date. Read with the
+netlist and those SPEF files, ``qdm_slice.func.sdc`` gives sign-off's worst slack of run f3
+at ss (setup +0.099 ns, hold -0.027 ns) and its worst hold at tt and ff (-0.122 and
+-0.102 ns). Worst setup at tt and ff reads 9 ps better than sign-off's, because one
+reference register serves all three corners, where sign-off picks one for each.
+
+Each timing model was written in an OpenROAD session of its own, with one corner loaded,
+from constraints that hold only the clocks, the case analysis and the exceptions. The
+models therefore carry no driving cell at the clock port, no clock uncertainty and no
+derate. Apply your own, at least the 5% derates that the block was signed off with. The
+SRAM has only a typical view, which the models use at every corner.
+
+For a flat timing run, read ``qdm_slice.v`` under your top and each corner's SPEF with
+``read_spef -path`` and the block's instance name.
