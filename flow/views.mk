@@ -13,7 +13,7 @@ ECO_GDS ?= $(ECO_RESULTS)/eco_final.gds
 ECO_NETLIST ?= $(ECO_RESULTS)/eco_final.v
 ECO_RULES ?= $(FLOW_BUILD)/kit_update/rules.openrcx.sky130A
 
-KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEWS_KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEWS_DIR := $(FLOW_BUILD)/views
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -84,7 +84,7 @@ $$($(1)_DIR)/$(1)_shift_%.lib: $$($(1)_DIR)/$(1)_%.spef $$($(1)_DIR)/$(1).shift.
 	  VIEW_LIB=$$@ $(OPENROAD) $(VIEWS_SCRIPT) 2>&1 | tee $$($(1)_WORK)/model_shift_$$*.log
 endef
 
-$(eval $(call view_set,qdm_slice,$(HANDOFF_ODB),$(HANDOFF_GDS),$(HANDOFF_NETLIST),the signed database comes from make finish,$(KIT_RULES)))
+$(eval $(call view_set,qdm_slice,$(HANDOFF_ODB),$(HANDOFF_GDS),$(HANDOFF_NETLIST),the signed database comes from make finish,$(VIEWS_KIT_RULES)))
 $(eval $(call view_set,qdm_slice_eco,$(ECO_ODB),$(ECO_GDS),$(ECO_NETLIST),the kit-update ECO has not written it (set ECO_ODB ECO_GDS ECO_NETLIST to its files),$(ECO_RULES)))
 
 # The main set is built first; the ECO's set then stops with a message while its database is missing

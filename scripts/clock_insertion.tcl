@@ -38,7 +38,7 @@ foreach pin [all_registers -clock_pins] {
 if {![dict size $found]} { error "clock_insertion: no clock pin has an arrival" }
 
 # Report count, earliest, mean of early and late, and latest, in ns
-set lines [list "# clock kind pins earliest_ns mean_ns latest_ns earliest_pin latest_pin ($corner, [file tail $env(HANDOFF_SPEF)], propagated, source latency 0)"]
+set lines [list "# clock kind pins earliest_ns mean_ns latest_ns earliest_pin latest_pin ($corner, [file tail $env(HANDOFF_SPEF)], propagated clocks)"]
 foreach key [lsort [dict keys $found]] {
   set entries [dict get $found $key]
   set sum 0.0
