@@ -17,8 +17,8 @@ the block unrotated (R0), with the resampler to its west and the FEC decoder to 
 The met5 straps then run east to west and meet your straps at both side edges.
 
 The LEF abstract obstructs every layer from li1 to met5 over the whole width and from
-y = 0 to 2,045.68 um, so no chip wiring may cross the block. Only the top 21.52 um strip is
-free of shapes. The SRAMs stand in two rows of four, the lower row at y = 184.56 to
+y = 0 to 2,045.68 um, so no chip wiring may cross the block. The abstract leaves only the
+top strip of 21.52 um open. The SRAMs stand in two rows of four, the lower row at y = 184.56 to
 601.10 um and the upper row mirrored at y = 1,531.00 to 1,947.54 um. The logic and the west
 and east pins lie in the band between the rows.
 
