@@ -54,7 +54,8 @@ at a 4.6 um pitch.
 
 The two pin order documents give each pin's position, order, clock and budget. They are
 generated from the signed database by ``make pin-orders``. After a new layout, run it again
-and ``git diff --exit-code`` on the two documents tells you whether they were current.
+with the new run's name (``make pin-orders HANDOFF_RUN=f5``, for example), and ``git diff
+--exit-code`` on the two documents tells you whether they were current.
 
 Clocks
 ------
