@@ -32,9 +32,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=acquire", "+test=retune", "+test=ahb", "+test=core_reset",
-                 "+test=fabric_reset", "+test=overflow", "+test=hold", "+test=entries", "+test=stress",
-                 "+test=test_mode", "+test=meet"]
+    "plusargs": ["+test=workload", "+test=acquire", "+test=retune,retune_same", "+test=ahb", "+test=core_reset",
+                 "+test=fabric_reset,fabric_first", "+test=overflow", "+test=hold,retune_window", "+test=entries",
+                 "+test=stress", "+test=test_mode", "+test=meet"]
   },
   "spec": "doc/plan.rst",
   "model": "model/qdm_model.sv",

@@ -3,7 +3,8 @@ Design review
 
 The plan of the slice was reviewed before design work by reading it against the
 requirements, the SRAM macro's LEF, Liberty and Verilog model, the cell Liberty and the
-sign-off tool's documentation. A second review of the plan added cases C1 to C3. Each
+sign-off tool's documentation. A second review of the plan added cases C1 to C6, and cases C4 to C6 were written as
+testbench runs from the specification. Each
 row gives the failing case as found, its severity, the fix that the specification now
 carries (or the reason for none), and the test or run that covers it. The status of
 each test is in the README's results table.
@@ -136,3 +137,46 @@ each test is in the README's results table.
        full.
      - Bench run ``test=overflow`` (three samples in 9 cycles used in order, a sustained
        excess sets the sticky bit).
+   * - C4
+     - The plan gave no outcome for a retune to the index that ``STATUS.INDEX`` reads
+       right after a core reset, nor for a retune to the tuned index after the slice had
+       lost the lock on it.
+     - Minor
+     - The shortcut for the tuned index needs ``STATUS.TUNED``, which a core reset
+       clears, so the first case is a channel change with blind acquisition, because the
+       valid vector is clear. The second clears ``HOLD`` and nothing else: acquisition
+       goes on from the running taps and nothing is saved. The RTL and the model already
+       behaved so. ``STATUS.BUSY`` and ``STATUS.REFUSED`` stay as defensive status.
+     - Bench run ``test=retune,retune_same``: ``RETUNE`` to 0 as the first access after
+       a core reset with entry 0 saved before it, after 60 untuned symbols, after a lost
+       lock with ``HOLD`` set and after a fallback, each bit-exact against the model, and
+       a ``STATUS`` read queued behind 100 channel changes at 50 phases of the core clock.
+   * - C5
+     - A restore check that misses on a symbol still in the pipeline at a channel change
+       raises its fallback pulse one cycle after the flush. The equalizer, carrier and
+       timing units arm the fallback anyway, and after the first symbol of the new
+       channel they reset its restored taps, ``freq`` and ``tint``.
+     - Serious
+     - The specification now states that a fallback pending at the flush is dropped and
+       that the old window's outcome never reaches the new channel. Open in the RTL: the
+       slicer registers ``fallback_now`` into ``st_fallback_pulse`` in the cycle of
+       ``ws_flush``, and each unit clears ``fallback_armed`` only while ``ws_flush`` is
+       high, so the pulse in the next cycle survives. Gating ``fallback_now`` with
+       ``ws_flush`` would drop it.
+     - Bench run ``test=hold,retune_window``: changes 1 and 3 symbols before a locked
+       window closes, with the new channel's first window read at symbols 263 and 264;
+       second changes 2, 1 and 0 symbols before a restore check closes, with the entry
+       restored again; and missed restore checks with the closing symbol at 15 offsets
+       around the next change. The last part fails at offset -13 (open).
+   * - C6
+     - The first transfer after a fabric reset, with its address phase at edge 1, meets
+       a crossing that is still ending its reset handshake while the core runs. It must
+       wait there without being lost, split or repeated.
+     - Serious
+     - None needed. The fabric half holds the accepted transfer until the core half has
+       seen the reset and let it go, and then issues it once. No failure was found.
+     - Bench run ``test=fabric_reset,fabric_first``: 64 fabric resets of 0 to 6 edges
+       at 7 skews, fabric clock at 19.9 ns, while 1,200 symbols flow. The first transfer
+       writes ``CMA_RADIUS``, ``STEPS``, ``LOCK_THRESH``, ``RETUNE`` or ``STATUS`` or
+       reads a register, and a read behind it checks the value. Then 4 channel changes as
+       first transfers.

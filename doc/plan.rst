@@ -309,6 +309,15 @@ its correction word still carries the old ``rate``. Once it is decided, the taps
 to the defaults and ``freq`` and ``tint`` to 0, and symbol ``m + 2`` starts blind.
 ``theta``, ``tphase``, the delay line and the decision history are kept.
 
+A channel change restarts the window with its flush, and only the symbols that start
+after it are counted. The first window of the new channel therefore closes on the 264th
+symbol after the change (8 frozen, 256 counted), wherever the old window stood. A
+fallback that is still pending at the flush is dropped with it. When the closing symbol
+of the old window is still in the pipeline at cycle 1 of the change, that window either
+closes, which updates ``MSE.LAST`` and may set ``FALLBACK``, or is dropped with its
+symbol. In either case its outcome never reaches the new channel, whose taps, loops and
+lock state are those of the restore or of blind acquisition.
+
 Warm start
 ----------
 
@@ -358,6 +367,23 @@ A write to ``RETUNE`` in the core domain is cycle 0 of a retune to index ``k``. 
   the state and lock are kept. ``HOLD`` is cleared.
 - Otherwise the retune is a channel change, busy from cycle 1 to cycle 7 inclusive.
 
+The shortcut needs ``STATUS.TUNED``. After a core reset the slice is not tuned, so a
+retune to any index is a channel change, including one to index 0, which
+``STATUS.INDEX`` then reads, and one to the index tuned before the reset. The reset has
+cleared the valid vector, so the change starts blind acquisition. A slice that has lost
+its lock is still tuned, whether a window missed while it was locked or a missed restore
+check made it fall back. A retune to its own index therefore does nothing but clear
+``HOLD``: the slice goes on acquiring from its own taps, nothing is saved, and the entry
+keeps its last save. A restore at this point would bring back older state than the
+running taps, and after a fallback it would repeat the check that has just failed. To start again from
+the saved entry, retune to another index and back.
+
+``STATUS.BUSY`` and ``STATUS.REFUSED`` are kept as defensive status for a later command
+path that could issue commands faster than the register crossing, so that a refused
+command would never pass unseen. From the bus, a ``STATUS`` read queued directly behind a
+``RETUNE`` write reaches the core more than 7 cycles after the write, when the change is
+done, so ``BUSY`` reads 0. ``REFUSED`` reads 0, and writing 1 to it has no effect.
+
 A channel change at cycle 1 freezes adaptation and flushes the datapath: the FIFO, the
 delay line, the decision history, the symbols in flight and the pending updates are
 cleared, and the lock detector restarts. Samples that arrive while the retune is busy
@@ -399,7 +425,9 @@ from the AHB data phase of the write (section Register crossing).
 
 The save writes the taps and the loop record that stand at cycle 1, with the current
 ``MSE.LAST``, to the entry of the index being left. A save happens only when the slice
-is tuned and locked at cycle 1. The old and new indexes always differ, so port 0 and
+is tuned and locked at cycle 1. After a restore the slice is not locked until its check
+hits, so a channel change before the check closes saves nothing, and the entry keeps the
+state it was restored from. The old and new indexes always differ, so port 0 and
 port 1 never address the same word.
 
 The new state depends on the entry:

@@ -16,9 +16,16 @@ runs the testbench alone, and ``make functional`` adds the coverage and mutant c
 To repeat one run, give the bench binary its plusargs, for example
 ``+test=meet +period_ns=12.5``.
 
+A run can name several tests, separated by commas, and each test then starts from a
+power-up with both resets and a fresh model. Sign-off allows 12 runs, so the three tests
+of the second review share a run with the earlier test nearest to them
+(``test=retune,retune_same``, ``test=fabric_reset,fabric_first`` and
+``test=hold,retune_window``). Each test can also be run alone.
+
 A run passes when its last line is ``BENCH PASS``. Each run prints its steps as it goes,
 and every failed check prints ``BENCH FAIL`` with the time and the figures involved. A
-watchdog ends a run after 3 ms of simulated time (8 ms for ``test=entries``).
+watchdog ends a run after 3 ms of simulated time for each test it names (8 ms for
+``entries``).
 
 Runs
 ----
@@ -94,6 +101,27 @@ Runs
        than a clock cycle at each cycle of the symbol interval and of a read
      - Samples accepted from edge 1, ERROR during the reset, first access after it,
        bit-exact decisions
+   * - ``retune_same``
+     - ``RETUNE`` to index 0 as the first access after a core reset, with entry 0 saved
+       before it, and again after 60 untuned symbols. ``RETUNE`` to the tuned index after
+       a lost lock, with ``HOLD`` set, and after a fallback. A ``STATUS`` read queued
+       behind 100 channel changes at 50 phases of the core clock
+     - A channel change with blind acquisition after the reset, no action after the lost
+       lock or the fallback, bit-exact decisions throughout, ``BUSY`` and ``REFUSED`` at 0
+   * - ``retune_window``
+     - Channel changes 1 and 3 symbols before a locked window closes, and a blind start 1
+       symbol before. Second changes 2, 1 and 0 symbols before a restore check closes.
+       Restore checks forced to miss, with the closing symbol at 15 offsets against the
+       next channel change
+     - The new channel's first window is still open after 263 symbols and closes on the
+       264th. An entry left before its check closes restores as saved before. The
+       restored state of the next channel is intact whatever the old check did
+   * - ``fabric_first``
+     - 64 fabric resets of 0 to 6 edges at 7 skews with the fabric clock at 19.9 ns while
+       1,200 symbols flow, each with a write or read as the first transfer at edge 1 and a
+       read behind it. Four channel changes as the first transfer
+     - OKAY within 13 fabric cycles, each write applied whole and once, each read
+       correct, decisions bit-exact
    * - ``test=meet``
      - Requests that meet: a sample 6 to 15 cycles after six samples in six cycles; a
        ``STATUS`` read and a W1C write of ``OVERFLOW`` at 13 offsets against one dropped
@@ -108,7 +136,8 @@ Results
 -------
 
 The figures below come from one sign-off run of the design, bench, coverage and mutant
-checks on the committed RTL with the testbench as described here. Its report is
+checks on the committed RTL, with the testbench as it stood before the runs of the
+second review. Its report is
 ``build/tb_work/function/report.json``:
 
 .. code-block:: sh
@@ -188,6 +217,34 @@ checks on the committed RTL with the testbench as described here. Its report is
 The branch not reached is the idle arm of the read-data register in ``qdm_regs``. Its
 clock gate opens only for a read or a reset acknowledge unless ``scan_en`` is high, and
 the testbench holds ``scan_en`` low.
+
+The runs of the second review were made with the design and bench checks alone, on the
+same RTL (report ``build/tb_review/bench/report.json``). Coverage and mutants were not
+run again.
+
+.. code-block:: sh
+
+   signoff run signoff/qdm_slice.toml --only lock,design,bench -j 4 --out build/tb_review/bench
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time (s)
+   * - ``test=retune,retune_same``
+     - PASS
+     - 1.75
+   * - ``test=fabric_reset,fabric_first``
+     - PASS, longest first data phase 13 fabric cycles
+     - 0.52
+   * - ``test=hold,retune_window``
+     - FAIL at offset -13: the old check's fallback resets the restored ``tint``, taps
+       and ``freq`` of index 31 (design review, case C5)
+     - 2.35 (stopped after 20 errors)
+
+The other nine runs passed as before, and all twelve took 20.1 s of simulation. The
+verdict was SIGNOFF FAIL on the bench check alone.
 
 Cases that meet
 ---------------
@@ -355,10 +412,14 @@ ports, for the reasons below, so no test can kill them.
 Not tested
 ----------
 
-- ``STATUS.REFUSED`` and ``STATUS.BUSY`` cannot be reached from the bus. The register
+- ``STATUS.REFUSED`` and ``STATUS.BUSY`` cannot be set from the bus. The register
   crossing spaces accesses beyond the 7-cycle busy window, so no ``RETUNE`` write meets
-  a busy change and no ``STATUS`` read falls inside one. A same-cycle W1C write against
-  the ``REFUSED`` event is therefore not tested either.
+  a busy change, and ``retune_same`` reads ``BUSY`` at 0 in a ``STATUS`` read queued
+  behind 100 channel changes. A same-cycle W1C write against the ``REFUSED`` event is
+  not tested.
+- ``retune_window`` forces its missed restore checks with ``LOCK_THRESH`` at 0. Checks
+  that hit with the closing symbol in flight at a channel change are not swept, because
+  the model decides every symbol at once and cannot say whether the save sees the lock.
 - The W1C case is tested for ``OVERFLOW`` only. ``FALLBACK`` is set at the close of a
   lock window after a restore, so each trial of a sweep like the one above would need a
   restore and a full window of 256 symbols, and none was run.
