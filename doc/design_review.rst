@@ -157,17 +157,16 @@ each test is in the README's results table.
        timing units arm the fallback anyway, and after the first symbol of the new
        channel they reset its restored taps, ``freq`` and ``tint``.
      - Serious
-     - The specification now states that a fallback pending at the flush is dropped and
-       that the old window's outcome never reaches the new channel. Open in the RTL: the
-       slicer registers ``fallback_now`` into ``st_fallback_pulse`` in the cycle of
-       ``ws_flush``, and each unit clears ``fallback_armed`` only while ``ws_flush`` is
-       high, so the pulse in the next cycle survives. Gating ``fallback_now`` with
-       ``ws_flush`` would drop it.
+     - The specification states that a fallback pending at the flush is dropped and that
+       the old window's outcome never reaches the new channel. The slicer now gates
+       ``fallback_now`` with ``ws_flush``, so a window that closes in the flush cycle
+       raises no fallback pulse.
      - Bench run ``test=hold,retune_window``: changes 1 and 3 symbols before a locked
        window closes, with the new channel's first window read at symbols 263 and 264;
        second changes 2, 1 and 0 symbols before a restore check closes, with the entry
        restored again; and missed restore checks with the closing symbol at 15 offsets
-       around the next change. The last part fails at offset -13 (open).
+       around the next change. Before the RTL change it failed at offset -13, and it
+       passes after it.
    * - C6
      - The first transfer after a fabric reset, with its address phase at edge 1, meets
        a crossing that is still ending its reset handshake while the core runs. It must

@@ -244,7 +244,10 @@ run again.
      - 2.35 (stopped after 20 errors)
 
 The other nine runs passed as before, and all twelve took 20.1 s of simulation. The
-verdict was SIGNOFF FAIL on the bench check alone.
+verdict was SIGNOFF FAIL on the bench check alone. After the slicer drops a fallback
+that meets the flush, the same command (report ``build/rtlfix_bench/report.json``) passed
+all twelve runs, ``test=hold,retune_window`` included, with 11 cycles per symbol.
+Coverage and mutants were not run again on that RTL at that point.
 
 Cases that meet
 ---------------

@@ -295,9 +295,11 @@ module qdm_slicer (
 
     // judge the window
     // Every state moves to locked and decision-directed on a hit and to blind on a
-    // miss. A miss with the restore check pending is the fallback.
+    // miss. A miss with the restore check pending is the fallback. A window that
+    // closes in the flush cycle belongs to the old channel, so its fallback is dropped
+    // with the flush and never resets the new channel's restored state.
     assign hit = st_mse_last < cfg_lock_thresh;
-    assign fallback_now = window_close && st_check && !hit;
+    assign fallback_now = window_close && st_check && !hit && !ws_flush;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
