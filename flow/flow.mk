@@ -33,8 +33,8 @@ INPUTS_synth = $(FLOW_COMMON) $(FLOW_SCRIPTS)/synth.tcl $(FLOW_BUILD)/flow/synth
 INPUTS_floorplan := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan.tcl $(FLOW_RESULTS)/1_synth.v
 INPUTS_pins := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/pins.tcl scripts/pin_order.tcl $(FLOW_RESULTS)/2_1_floorplan.odb
 INPUTS_power := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/power.tcl $(FLOW_RESULTS)/2_2_pins.odb
-INPUTS_global := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/global.tcl constraints/$(FLOW_DESIGN).func.sdc \
-  $(FLOW_RESULTS)/2_floorplan.odb
+INPUTS_global := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/global.tcl flow/lib/clock.tcl flow/lib/sram_interface.tcl \
+  constraints/$(FLOW_DESIGN).func.sdc $(FLOW_RESULTS)/2_floorplan.odb
 INPUTS_place := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan.tcl \
   constraints/$(FLOW_DESIGN).func.sdc constraints/$(FLOW_DESIGN).shift.sdc $(FLOW_RESULTS)/3_1_global.odb
 
@@ -79,6 +79,8 @@ $(FLOW_BUILD)/flow/dont_use.txt: $(FLOW_STAMPS)/dont_use.md5
 
 $(FLOW_VIEWS)/$(SRAM).lef: $(FLOW_STAMPS)/views.md5
 	tclsh scripts/sram_views.tcl $(SRAM) $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(FLOW_VIEWS)
+$(FLOW_VIEWS)/$(SRAM).third.lib: $(FLOW_VIEWS)/$(SRAM).lef
+	test -f $@ || tclsh scripts/sram_views.tcl $(SRAM) $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef $(FLOW_VIEWS)
 
 # Stages
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.md5
@@ -108,6 +110,7 @@ flow-clean:
 
 # Clock tree, routing and finish
 FLOW_BACKEND := flow/lib/reports.tcl
+FLOW_TYPICAL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 
@@ -116,29 +119,30 @@ INPUTS_cts := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/clock.tcl $(FLOW_SCRIPTS
 INPUTS_grt := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/grt.tcl constraints/$(FLOW_DESIGN).func.sdc \
   $(FLOW_RESULTS)/4_cts.odb
 INPUTS_route := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(FLOW_RESULTS)/5_1_grt.odb
-INPUTS_eco := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl constraints/$(FLOW_DESIGN).func.sdc \
+INPUTS_repair := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl \
+  constraints/$(FLOW_DESIGN).func.sdc $(FLOW_VIEWS)/$(SRAM).third.lib $(FLOW_TYPICAL_LIBERTY) \
   $(FLOW_RESULTS)/5_route.odb
 INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/stream_gds.py $(FLOW_SCRIPTS)/finish.tcl \
   constraints/$(FLOW_DESIGN).func.sdc $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(CELL_GDS) $(SRAM_GDS) \
-  $(FLOW_RESULTS)/5_eco.odb
+  $(FLOW_RESULTS)/5_repair.odb
 
-BACKEND_TARGETS := cts grt route eco finish signoff own-faults hold-share banned-cells scan-shift \
-  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_final.odb
+BACKEND_TARGETS := cts grt route repair finish signoff own-faults hold-share banned-cells scan-shift \
+  $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_repair.odb $(FLOW_RESULTS)/6_final.odb
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -ec
 
-.PHONY: cts grt route eco finish signoff own-faults hold-share banned-cells scan-shift
+.PHONY: cts grt route repair finish signoff own-faults hold-share banned-cells scan-shift
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
-eco: $(FLOW_RESULTS)/5_eco.odb
+repair: $(FLOW_RESULTS)/5_repair.odb
 finish: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_STAMPS)/cts.md5: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_STAMPS)/grt.md5: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_STAMPS)/route.md5: $(FLOW_RESULTS)/5_1_grt.odb
-$(FLOW_STAMPS)/eco.md5: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_STAMPS)/finish.md5: $(FLOW_RESULTS)/5_eco.odb
+$(FLOW_STAMPS)/repair.md5: $(FLOW_RESULTS)/5_route.odb $(FLOW_VIEWS)/$(SRAM).third.lib
+$(FLOW_STAMPS)/finish.md5: $(FLOW_RESULTS)/5_repair.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.md5
 	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee $(FLOW_LOGS)/4_cts.log
@@ -149,8 +153,9 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.md5
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.md5
 	$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
 
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_STAMPS)/eco.md5
-	$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_eco.log
+# The repair stage also saves 5_repair_1.odb and 5_repair_2.odb, one for each round
+$(FLOW_RESULTS)/5_repair.odb: $(FLOW_STAMPS)/repair.md5
+	$(OPENROAD) $(FLOW_SCRIPTS)/repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
 
 # The finish stage also writes 6_final.gds, .def, .v and a SPEF for each corner, and saves the database last
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/finish.md5

@@ -32,6 +32,9 @@ if {[regsub {library\s*\(\s*(\w+)\s*\)} $text {library (\1_second)} text] != 1} 
 }
 spill $target_dir/$macro.second.lib $text
 puts "sram_views: wrote $target_dir/$macro.second.lib"
+regsub {library \((\w+)_second\)} $text {library (\1_third)} text
+spill $target_dir/$macro.third.lib $text
+puts "sram_views: wrote $target_dir/$macro.third.lib"
 
 # Give every input pin a gate area for antenna repair
 set text [slurp $source_lef]

@@ -1,17 +1,19 @@
 # OpenROAD stage helpers
 
-proc read_views {} {
-  global tech_lef cell_lef sram_lef slow_lib fast_lib sram_lib
+proc read_views {{corners {slow fast}}} {
+  global tech_lef cell_lef sram_lef slow_lib fast_lib typical_lib sram_lib flow_corners
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $sram_lef
 
-  # Slow corner for setup and fast corner for hold, with the SRAM's typical view in both
-  define_corners slow fast
-  read_liberty -corner slow $slow_lib
-  read_liberty -corner slow $sram_lib
-  read_liberty -corner fast $fast_lib
-  read_liberty -corner fast [file rootname $sram_lib].second.lib
+  # Slow corner for setup and fast corner for hold, with the SRAM's typical view in each
+  # The typical corner joins them where hold is repaired on extracted wires, since sign-off times it too.
+  set flow_corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner [set ${corner}_lib]
+    read_liberty -corner $corner [file rootname $sram_lib][dict get {slow {} fast .second typical .third} $corner].lib
+  }
 }
 
 # Settings that need a linked design
@@ -24,10 +26,10 @@ proc prepare_design {} {
   }
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners {slow fast}}} {
   global results threads
   set_thread_count $threads
-  read_views
+  read_views $corners
   read_db $results/$name.odb
   prepare_design
   puts "flow: opened $name"

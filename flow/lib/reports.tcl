@@ -59,6 +59,9 @@ proc report_stage_timing {stage} {
     [format "hold_buffer_area_um2 %.0f" $hold_area] \
     [format "hold_buffer_share_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]] \
     [format "utilization_pct %.2f" [expr {100 * [utilization]}]]]
+  if {"typical" in $::flow_corners} {
+    lappend lines [format "hold_wns_typical_ns %.3f" [sta::worst_slack -min -scene typical]]
+  }
   write_text $reports/${stage}_summary.txt [join $lines \n]
   puts "$stage: [join $lines "\n$stage: "]"
 }

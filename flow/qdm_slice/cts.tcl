@@ -11,6 +11,10 @@ set ::flow_free_test 1
 read_constraints $func_sdc
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Size the clock gates and place them at their registers, then legalize
+size_clock_gates sky130_fd_sc_hd__sdlclkp_4
+detailed_placement
+
 # Give the clock gates of each clock a tree of their own
 foreach clock {core_clk ahb_hclk} {
   split_clock_gates $clock sky130_fd_sc_hd__clkbuf_16
@@ -20,13 +24,19 @@ foreach clock {core_clk ahb_hclk} {
 # Insertion delay is left out, because the builder's estimate of the gated subtrees missed by up to 2 ns.
 # Non-default rules are left off the tree, since they stop the later repair with ODB-0445 and GRT-0183.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -no_insertion_delay -apply_ndr none \
-  -repair_clock_nets
+# Leaves of at most 12 registers within 60 um keep the clock-pin slew under the 150 ps at tt.
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 60 -no_insertion_delay -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $reports/cts_tree_unbalanced.txt
+
+# Split the leaves whose registers see too much slew, judged at ss for the limit at tt
+split_slow_leaves {core_clk ahb_hclk} 0.22
+detailed_placement
+estimate_parasitics -placement
 
 # Drive each clock from a buffer at its port, since the port alone left a 1.4 ns slew at the far tree roots
 foreach clock {core_clk ahb_hclk} {
@@ -35,7 +45,8 @@ foreach clock {core_clk ahb_hclk} {
 
 # Pad the gate trees and the early branches up to the mean of the ungated registers
 # The pad cells are the clock delay buffers of drive 2, which survive the kit update.
-set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2 0.4 sky130_fd_sc_hd__clkbuf_2 0.15}
+# Their delays are as measured at ss on placement parasitics.
+set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 1.0 sky130_fd_sc_hd__clkdlybuf4s25_2 0.64 sky130_fd_sc_hd__clkbuf_2 0.32}
 foreach clock {ahb_hclk core_clk} {
   balance_clock $clock 0.1 $pad_cells
 }

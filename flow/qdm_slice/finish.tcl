@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/reports.tcl
 source $root/flow/lib/extract.tcl
-open_stage 5_eco
+open_stage 5_repair
 
 # Fill the free sites
 set fillers [lmap size {8 4 2 1} {format sky130_fd_sc_hd__fill_%d $size}]

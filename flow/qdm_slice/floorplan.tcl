@@ -35,14 +35,21 @@ set macro_height [expr {double([$sram_master getHeight]) / $units}]
 set macro_area [expr {8 * $macro_width * $macro_height}]
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Outline and macro targets
-set utilization 0.46
-set aspect 1.5
+# Outline fixed at RTL freeze, a 3:2 die at 46% starting utilization
+set die_width 3100.86
+set die_height 2067.20
+set core_width 3060.38
+set core_height 2023.68
 set site_width 0.46
 set row_height 2.72
-set margin 20.0
-set margin_x [expr {ceil($margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+set margin_x [expr {($die_width - $core_width) / 2.0}]
+set margin_y [expr {($die_height - $core_height) / 2.0}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is off the site grid"
+}
+
+# Macro targets
 set gcell 6.9
 # The side halo is kept to 5 um so that each channel row between two macros holds a met4 strap of both supplies.
 set halo_x 5.0
@@ -53,18 +60,6 @@ set wide_channel 60.0
 set narrow_channel 40.0
 set end_channel 20.0
 set tap_distance 14
-
-# Core size for a given total of cells, taps and macros, on a 3:2 die
-proc core_size {total} {
-  global utilization aspect margin_x margin_y site_width row_height
-  set core_area [expr {$total / $utilization}]
-  set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-  set c [expr {4.0 * $aspect * $margin_x * $margin_y - $aspect * $core_area}]
-  set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $c)) / 2.0}]
-  set core_width [expr {round(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
-  set core_height [expr {round(($die_width / $aspect - 2.0 * $margin_y) / $row_height) * $row_height}]
-  return [list $core_width $core_height]
-}
 
 # Snap a coordinate in um to the manufacturing grid
 proc on_grid {value} {
@@ -82,7 +77,7 @@ proc aligned_y {nominal edge_offset direction} {
 
 # Build rows, macros and taps for one outline, returning the utilization
 proc build_outline {core_width core_height} {
-  global margin_x margin_y macros macro_width macro_height wide_channel narrow_channel end_channel
+  global margin_x margin_y die_width die_height macros macro_width macro_height wide_channel narrow_channel end_channel
   global south_offset north_offset halo_x halo_y site site_width tap_cell tap_distance channel end
 
   # Work in sites, since the macro is exactly 1485 sites wide and every x then stays on the site grid
@@ -94,15 +89,13 @@ proc build_outline {core_width core_height} {
   set spare [expr {$core_sites - 4 * $macro_sites - 2 * $end_sites}]
   set channel_sites [expr {min($wide_sites, $spare / 3)}]
   if {$channel_sites < $narrow_sites} {
-    error [format "floorplan: core width %.2f um is below the %.2f um that a macro row needs, so the cell area is too small for the outline" \
+    error [format "floorplan: core width %.2f um is below the %.2f um that a macro row needs" \
       $core_width [expr {(4 * $macro_sites + 3 * $narrow_sites + 2 * $end_sites) * $site_width}]]
   }
   set west_sites [expr {$end_sites + ($spare - 3 * $channel_sites) / 2}]
   set channel [expr {$channel_sites * $site_width}]
   set end [expr {$west_sites * $site_width}]
 
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
     -site $site
@@ -134,42 +127,19 @@ proc build_outline {core_width core_height} {
   return [utilization]
 }
 
-# Estimate the tap cells, one for every two tap distances along each free row
+# Build the fixed outline and report the starting utilization that it gives
+set measured [build_outline $core_width $core_height]
 set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_each [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $units / $units}]
-set taps 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  lassign [core_size [expr {$cell_area + $taps + $macro_area}]] core_width core_height
-  set blocked [expr {8 * ($macro_width + 2 * $halo_x) * ($macro_height + 2 * $halo_y)}]
-  set taps [expr {($core_width * $core_height - $blocked) / (2 * $tap_distance * $row_height) * $tap_each}]
-}
-
-# Size the outline, then correct it for the tap cells that it holds
-for {set pass 1} {$pass <= 4} {incr pass} {
-  lassign [core_size [expr {$cell_area + $taps + $macro_area}]] core_width core_height
-  set measured [build_outline $core_width $core_height]
-  set tap_area 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_cell} { set tap_area [expr {$tap_area + $tap_each}] }
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    set tap_area [expr {$tap_area + double([$tap_master getWidth]) * [$tap_master getHeight] / $units / $units}]
   }
-  puts [format "floorplan: pass %d core %.2f x %.2f um, taps %.0f um2, utilization %.2f%%" \
-    $pass $core_width $core_height $tap_area [expr {100 * $measured}]]
-  if {abs($measured - $utilization) < 0.0005} break
-
-  # Take the taps and macros out again before the next pass
-  set taps $tap_area
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_cell} { odb::dbInst_destroy $inst }
-  }
-  foreach name $macros { [$block findInst $name] setPlacementStatus NONE }
 }
-if {abs($measured - $utilization) > 0.002} {
-  error [format "floorplan: utilization %.2f%% misses the %.0f%% target" [expr {100 * $measured}] [expr {100 * $utilization}]]
-}
+puts [format "floorplan: core %.2f x %.2f um, taps %.0f um2, starting utilization %.2f%%" \
+  $core_width $core_height $tap_area [expr {100 * $measured}]]
 
 # Report the outline
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 set lines [list \
   [format "die_um %.2f x %.2f" $die_width $die_height] \
   [format "core_um %.2f x %.2f" $core_width $core_height] \

@@ -30,8 +30,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 # Repair setup at the slow corner, then hold at both corners
+# The setup margin is kept toward the 0.4 ns that the repair stage leaves for the kit update.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 global_route -start_incremental
 detailed_placement

@@ -1,10 +1,10 @@
-# qdm_slice timing and antenna ECO on the routed database
+# qdm_slice repair on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/reports.tcl
 source $root/flow/lib/extract.tcl
-open_stage 5_route
+open_stage 5_route {slow typical fast}
 
 # Read the functional constraints against the built tree, with scan and test left free
 set ::flow_free_test 1
@@ -13,10 +13,9 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Time the routed wires as sign-off extracts them, extracted in a session of its own
-exec env EXTRACT_STAGE=5_route openroad -no_init -no_splash -exit $root/flow/qdm_slice/extract.tcl >@ stdout 2>@ stderr
-read_corners 5_route
-report_stage_timing eco_before
+# Setup margin at ss, kept for the kit update, whose 10% more met1 to met3 capacitance cost 0.40 ns on the
+# worst path of run f3
+set setup_margin 0.4
 
 # Record each signal net's pins and where their cells stand
 proc net_signatures {} {
@@ -32,83 +31,108 @@ proc net_signatures {} {
   }
   return $signatures
 }
-set before [net_signatures]
-global_route -start_incremental
 
-# Buffer each SRAM input that still breaks the antenna rule, beside its pin
-# Diodes did not clear these nets in three rounds, because one long met4 wire ends on the macro pin.
-check_antennas -report_file $reports/eco_antennas_before.txt
-set channel [open $reports/eco_antennas_before.txt r]
-set antenna_nets {}
-foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
-  if {$name ni $antenna_nets} { lappend antenna_nets $name }
+# Extract a saved stage in a session of its own and time the wires as sign-off extracts them
+# Extraction rewrites the router's patches, so this session never extracts a database that it routes again.
+proc time_extracted {stage} {
+  global root
+  exec env EXTRACT_STAGE=$stage openroad -no_init -no_splash -exit $root/flow/qdm_slice/extract.tcl >@ stdout 2>@ stderr
+  read_corners $stage
 }
-close $channel
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-set antenna_buffers 0
-foreach name $antenna_nets {
-  set net [[ord::get_db_block] findNet $name]
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
-    set box [$iterm getBBox]
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $name] -load_pins $pin \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
-      -buffer_name antenna_buffer -net_name antenna_net
-    incr antenna_buffers
+
+# Delay each hold endpoint that repair_timing left, with a delay buffer on its own pin
+# repair_timing -hold can give up on a few endpoints (RSZ-0064). The buffer goes only where setup has room for it.
+proc patch_hold {cell setup_room} {
+  set patched 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[get_property $pin is_port]} continue
+    if {[get_property $pin slack_max] < $setup_room} continue
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -buffer_name hold_patch -net_name hold_patch_net
+    incr patched
   }
+  puts "repair: $patched hold endpoints patched with $cell"
 }
-puts "eco: $antenna_buffers antenna buffers at SRAM inputs"
 
-# Repair slew and capacitance on the extracted wires, which global route parasitics underestimated
-repair_design
-
-# Repair setup at the slow corner in the functional mode, as sign-off times it
-# With scan_en free, the worst endpoints are scan enables behind hold buffers, which stopped the repair there.
-unset ::flow_free_test
-read_constraints $func_sdc
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-
-# Repair hold at both corners with scan and test free again, so that the shift paths are repaired too
-set ::flow_free_test 1
-read_constraints $func_sdc
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-detailed_placement
-check_placement -verbose
-
-# Remove the wires of every net whose pins changed or moved, and route those nets again
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [[ord::get_db_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Whether setup, hold at every corner, slew and capacitance are all met on the extracted wires
+# Setup is judged in the functional mode as sign-off times it, hold with scan and test free.
+proc timing_met {} {
+  global flow_corners func_sdc
+  unset ::flow_free_test
+  read_constraints $func_sdc
+  set met [expr {[sta::worst_slack -max -scene slow] >= 0.0}]
+  set ::flow_free_test 1
+  read_constraints $func_sdc
+  foreach corner $flow_corners {
+    if {[sta::worst_slack -min -scene $corner] < 0.0} { set met 0 }
   }
+  tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+  if {[string trim $electrical] ne ""} { set met 0 }
+  return $met
 }
-puts "eco: $rerouted nets lose their wires"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10]
-detailed_route {*}$route_args
+# Repair in rounds on the extracted wires, each ended by a detailed route of the changed nets
+set stage 5_route
+for {set round 1} {$round <= 2} {incr round} {
+  time_extracted $stage
+  report_stage_timing repair_${round}_before
+  if {$round > 1 && [timing_met]} break
+  set before [net_signatures]
+  global_route -start_incremental
 
-# Repair the antennas of the rerouted nets
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-  puts "eco: antenna round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  # Repair slew and capacitance on the extracted wires, which global route parasitics underestimated
+  repair_design
+
+  # Repair setup at the slow corner in the functional mode, as sign-off times it
+  # With scan_en free, the worst endpoints are scan enables behind hold buffers, which stopped the repair there.
+  unset ::flow_free_test
+  read_constraints $func_sdc
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+  # Repair hold at all three corners with scan and test free again, so that the shift paths are repaired too
+  set ::flow_free_test 1
+  read_constraints $func_sdc
+  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+  patch_hold sky130_fd_sc_hd__clkdlybuf4s25_2 0.6
+  detailed_placement
+  check_placement -verbose
+
+  # Remove the wires of every net whose pins changed or moved, and route those nets again
+  set rerouted 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "repair: round $round, $rerouted nets lose their wires"
+  global_route -end_incremental -congestion_report_file $reports/repair_${round}_congestion.rpt
+
+  set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
   detailed_route {*}$route_args
+
+  # Repair the antennas of the rerouted nets
+  for {set antenna_round 1} {$antenna_round <= 2 && [check_antennas]} {incr antenna_round} {
+    puts "repair: round $round, antenna round $antenna_round"
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed -verbose]} { error "repair: some nets are not routed" }
+  global_connect
+  set stage 5_repair_$round
+  save_stage $stage
 }
-check_antennas -report_file $reports/eco_antennas.txt
-if {![design_is_routed -verbose]} { error "eco: some nets are not routed" }
-global_connect
+check_antennas -report_file $reports/repair_antennas.txt
 check_supplies
+save_stage 5_repair
 
-save_stage 5_eco
-
-# Report timing on the new wires
-extract_corners 5_eco
-read_corners 5_eco
-report_stage_timing eco
+# Report timing on the final wires
+extract_corners 5_repair
+read_corners 5_repair
+report_stage_timing repair
 
 # Report the functional mode alone, as sign-off times it
-report_functional_timing eco
+report_functional_timing repair

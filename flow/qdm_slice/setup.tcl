@@ -26,8 +26,10 @@ set layer_rc $platform/setRC.tcl
 set cell_lib_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
+set typical_corner tt_025C_1v80
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
+set typical_lib $cell_lib_dir/sky130_fd_sc_hd__$typical_corner.lib
 
 # SRAM views, run-time copies with the pin slew limit removed and antenna gate area added
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
