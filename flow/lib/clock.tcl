@@ -146,7 +146,7 @@ proc split_clock_gates {clock cell} {
 # The tree builder gave each tap-bank gate two leaves of 13 to 16 registers spread over the multiplier
 # array, 0.17 to 0.22 ns of slew at tt against the 0.15 ns limit, and hung single registers on upper
 # nets that span 900 um. A leaf is split in two by a clone of its buffer, each half along the longer side
-# of the registers' box. Registers on an upper net get a buffer of their own beside them.
+# of the registers' box. Registers on an upper net get a buffer for each group within 60 um.
 proc split_slow_leaves {clocks limit} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -205,17 +205,35 @@ proc split_slow_leaves {clocks limit} {
     estimate_parasitics -placement
     foreach branch $branches {
       lassign $branch net slow
-      set x [expr {[tcl::mathop::+ {*}[lmap iterm $slow {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $slow]) / $units}]
-      set y [expr {[tcl::mathop::+ {*}[lmap iterm $slow {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $slow]) / $units}]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] \
-        -load_pins [lmap iterm $slow {sta_pin $iterm}] -location [list $x $y] \
-        -buffer_name clock_isolate -net_name clock_isolate_net
-      incr isolated
+      set slow [lsort -command compare_location $slow]
+      while {[llength $slow]} {
+        lassign [[[lindex $slow 0] getInst] getLocation] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $slow {
+          lassign [[$iterm getInst] getLocation] x y
+          if {abs($x - $seed_x) + abs($y - $seed_y) <= 60 * $units} { lappend group $iterm } else { lappend rest $iterm }
+        }
+        set slow $rest
+        set x [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $group]) / $units}]
+        set y [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $group]) / $units}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] \
+          -load_pins [lmap iterm $group {sta_pin $iterm}] -location [list $x $y] \
+          -buffer_name clock_isolate -net_name clock_isolate_net
+        incr isolated
+      }
     }
     estimate_parasitics -placement
     puts "clock: pass $pass split [llength $leaves] leaves and buffered [llength $branches] upper nets over [format %.3f $limit] ns"
   }
-  puts "clock: $split leaf buffers cloned, $isolated register groups buffered on upper nets"
+  puts "clock: $split leaf buffers cloned, $isolated buffers for registers on upper nets"
+}
+
+proc compare_location {first second} {
+  lassign [[$first getInst] getLocation] first_x first_y
+  lassign [[$second getInst] getLocation] second_x second_y
+  if {$first_x != $second_x} { return [expr {$first_x < $second_x ? -1 : 1}] }
+  return [expr {$first_y < $second_y ? -1 : ($first_y > $second_y ? 1 : 0)}]
 }
 
 proc clock_net_driver {net} {
@@ -224,6 +242,34 @@ proc clock_net_driver {net} {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return NULL
+}
+
+# Drive each SRAM clock pin from a buffer beside it when the tree left its driver further away
+# The tree builder hung three SRAM clock pins on an upper net whose driver stood 390 to 890 um away.
+proc drive_macro_clock_pins {distance cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set driven 0
+  foreach inst [$block getInsts] {
+    if {[clock_cell_kind $inst] ne "macro"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set driver [clock_net_driver $net]
+      if {$driver eq "NULL"} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) <= $distance * $units} continue
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [list [sta_pin $iterm]] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name clock_macro -net_name clock_macro_net
+      incr driven
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: $driven SRAM clock pins given a driver beside them"
 }
 
 # Delay the given loads of a net by one cell placed beside the first of them

@@ -33,8 +33,10 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree $reports/cts_tree_unbalanced.txt
 
-# Split the leaves whose registers see too much slew, judged at ss for the limit at tt
+# Split the leaves whose registers see too much slew, judged at ss for the limit at tt, and drive each
+# SRAM clock pin from beside it
 split_slow_leaves {core_clk ahb_hclk} 0.22
+drive_macro_clock_pins 60 sky130_fd_sc_hd__clkbuf_8
 detailed_placement
 estimate_parasitics -placement
 
