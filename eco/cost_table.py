@@ -38,18 +38,19 @@ def spef_capacitance(path):
     return total * unit
 
 
-cost = sys.argv[1]
+before, after = sys.argv[1:3]
+labels = [os.path.basename(os.path.normpath(folder)) for folder in (before, after)]
 print("Parasitics, total net capacitance (pF)")
-print(f"{'corner':14s} {'kit':>10s} {'update':>10s} {'change':>8s}")
+print(f"{'corner':14s} {labels[0]:>10s} {labels[1]:>10s} {'change':>8s}")
 for corner in CORNERS:
-    old, new = (spef_capacitance(os.path.join(cost, rules, f"{corner}.spef")) for rules in ("kit", "update"))
+    old, new = (spef_capacitance(os.path.join(folder, f"{corner}.spef")) for folder in (before, after))
     print(f"{corner:14s} {old:10.2f} {new:10.2f} {100 * (new / old - 1):+7.2f}%")
 
 print()
-print(f"{'mode':6s} {'corner':14s} {'figure':24s} {'kit':>10s} {'update':>10s} {'change':>8s}")
+print(f"{'mode':6s} {'corner':14s} {'figure':24s} {labels[0]:>10s} {labels[1]:>10s} {'change':>8s}")
 for mode in ("func", "shift"):
     for corner in CORNERS:
-        old, new = (read_summary(os.path.join(cost, rules, f"{mode}_{corner}.txt")) for rules in ("kit", "update"))
+        old, new = (read_summary(os.path.join(folder, f"{mode}_{corner}.txt")) for folder in (before, after))
         for key in KEYS:
             change = float(new[key]) - float(old[key])
             print(f"{mode:6s} {corner:14s} {key:24s} {old[key]:>10s} {new[key]:>10s} {change:+8.3f}")

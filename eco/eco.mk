@@ -11,10 +11,10 @@ KIT_INPUTS := scripts/kit_update.py $(KIT_RULES).min.calibre $(KIT_RULES).nom.ca
   $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)
 
-ECO_TARGETS := kit-update kit-update-faults kit-cost eco eco-signoff $(KIT_UPDATE)/kit_update.txt
+ECO_TARGETS := kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff $(KIT_UPDATE)/kit_update.txt
 $(ECO_TARGETS): SHELL := /bin/bash
 $(ECO_TARGETS): .SHELLFLAGS := -o pipefail -ec
-.PHONY: kit-update kit-update-faults kit-cost eco eco-signoff
+.PHONY: kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff
 
 # Kit update views, written from the installed kit
 kit-update: $(KIT_UPDATE)/kit_update.txt
@@ -36,31 +36,79 @@ kit-update-faults:
 	done
 	@echo "kit-update-faults: the update stops on every planted bad input"
 
-# Cost of the update on the frozen database: parasitics with the kit's and the updated rules, then timing
-COST := $(KIT_UPDATE)/cost
-COST_DB ?= $(FLOW_RESULTS)/6_final.odb
-RC_OF_ss_100C_1v60 := max
-RC_OF_tt_025C_1v80 := nom
-RC_OF_ff_n40C_1v95 := min
-COST_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-COST_MODES := func shift
-COST_SUMMARIES := $(foreach rules,kit update,$(foreach mode,$(COST_MODES),$(foreach corner,$(COST_CORNERS),$(COST)/$(rules)/$(mode)_$(corner).txt)))
-
-$(COST)/kit/%.spef: eco/parasitics.tcl
+# Frozen database and its synthesized netlist, copied once so that a later run of the main flow leaves them alone
+ECO_BUILD := $(FLOW_BUILD)/qdm_slice_eco
+ECO_FROZEN := $(ECO_BUILD)/frozen.odb
+$(ECO_FROZEN): SOURCE := $(FLOW_RESULTS)/6_final.odb
+$(ECO_BUILD)/frozen_synth.v: SOURCE := $(FLOW_RESULTS)/1_synth.v
+$(ECO_FROZEN) $(ECO_BUILD)/frozen_synth.v:
 	@mkdir -p $(@D)
-	RC_DATABASE=$(COST_DB) RC_RULES=$(KIT_RULES).$(RC_OF_$*).calibre RC_SPEF=$@ $(OPENROAD) eco/parasitics.tcl > $(@:.spef=.log) 2>&1
-$(COST)/update/%.spef: eco/parasitics.tcl $(KIT_UPDATE)/kit_update.txt
-	@mkdir -p $(@D)
-	RC_DATABASE=$(COST_DB) RC_RULES=$(KIT_UPDATE)/rules.openrcx.sky130A.$(RC_OF_$*).calibre RC_SPEF=$@ $(OPENROAD) eco/parasitics.tcl > $(@:.spef=.log) 2>&1
+	@test -f $(SOURCE) || { echo "eco: no frozen $(SOURCE)"; exit 1; }
+	cp -p $(SOURCE) $@.tmp
+	mv $@.tmp $@
 
-# Time one mode at one corner on its parasitics
-define COST_TIMING
-$(COST)/%/$(1)_$(2).txt: eco/corner_timing.tcl $(COST)/%/$(2).spef
-	TIMING_DATABASE=$(COST_DB) TIMING_SPEF=$$(word 2,$$^) TIMING_CORNER=$(2) TIMING_MODE=$(1) TIMING_OUT=$$@ \
-	  $(OPENROAD) eco/corner_timing.tcl > $$(@:.txt=.log) 2>&1
+# Parasitics and timing of one database, one session for each corner and for each mode at that corner
+ECO_RC_ss_100C_1v60 := max
+ECO_RC_tt_025C_1v80 := nom
+ECO_RC_ff_n40C_1v95 := min
+ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_MODES := func shift
+KIT_UPDATED_RULES := $(KIT_UPDATE)/rules.openrcx.sky130A
+eco_summaries = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(1)/$(mode)_$(corner).txt))
+
+define ECO_TIMING_SET
+$(1)/%.spef: eco/parasitics.tcl $(4) | $(2)
+	@mkdir -p $$(@D)
+	RC_DATABASE=$(2) RC_RULES=$(3).$$(ECO_RC_$$*).calibre RC_SPEF=$$@ $$(OPENROAD) eco/parasitics.tcl > $$(@:.spef=.log) 2>&1
+$(1)/func_%.txt: eco/corner_timing.tcl $(1)/%.spef
+	TIMING_DATABASE=$(2) TIMING_SPEF=$(1)/$$*.spef TIMING_CORNER=$$* TIMING_MODE=func TIMING_OUT=$$@ \
+	  $$(OPENROAD) eco/corner_timing.tcl > $$(@:.txt=.log) 2>&1
+$(1)/shift_%.txt: eco/corner_timing.tcl $(1)/%.spef
+	TIMING_DATABASE=$(2) TIMING_SPEF=$(1)/$$*.spef TIMING_CORNER=$$* TIMING_MODE=shift TIMING_OUT=$$@ \
+	  $$(OPENROAD) eco/corner_timing.tcl > $$(@:.txt=.log) 2>&1
+.SECONDARY: $(foreach corner,$(ECO_CORNERS),$(1)/$(corner).spef)
 endef
-$(foreach mode,$(COST_MODES),$(foreach corner,$(COST_CORNERS),$(eval $(call COST_TIMING,$(mode),$(corner)))))
-.SECONDARY: $(foreach rules,kit update,$(foreach corner,$(COST_CORNERS),$(COST)/$(rules)/$(corner).spef))
 
-kit-cost: $(COST_SUMMARIES)
-	$(PYTHON) eco/cost_table.py $(COST) | tee $(COST)/cost.txt
+# Cost of the update on the frozen database, with the kit's and the updated rules
+KIT_COST := $(KIT_UPDATE)/cost
+$(eval $(call ECO_TIMING_SET,$(KIT_COST)/kit,$(ECO_FROZEN),$(KIT_RULES),))
+$(eval $(call ECO_TIMING_SET,$(KIT_COST)/update,$(ECO_FROZEN),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt))
+kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)/update)
+	$(PYTHON) eco/cost_table.py $(KIT_COST)/kit $(KIT_COST)/update | tee $(KIT_COST)/cost.txt
+
+# ECO on the frozen database, timed on its own extraction with the updated rules
+ECO_DB := $(ECO_BUILD)/kit_eco.odb
+$(ECO_DB): eco/kit_eco.tcl $(KIT_UPDATE)/kit_update.txt $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
+	$(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log
+$(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_DB)))
+eco: $(call eco_summaries,$(ECO_BUILD)/timing)
+	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt
+
+# Own targets: no banned instance, every macro where it was, 95% of the frozen standard cells where they were
+$(ECO_BUILD)/%.placements.tsv: $(ECO_BUILD)/%.odb eco/placements.tcl
+	PLACEMENTS_DATABASE=$< PLACEMENTS_OUT=$@ $(OPENROAD) eco/placements.tcl
+eco-check: $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/kit_eco.placements.tsv
+	$(PYTHON) eco/check_kept.py $^ --banned $(KIT_UPDATE)/dont_use.txt
+
+# The own targets fail on a planted copy of the ECO's placements
+eco-check-faults: $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/kit_eco.placements.tsv
+	@mkdir -p $(ECO_BUILD)/faults
+	$(PYTHON) tests/cases/plant_eco_moves.py $(ECO_BUILD)/kit_eco.placements.tsv $(ECO_BUILD)/faults/kit_eco.placements.tsv
+	if $(PYTHON) eco/check_kept.py $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/faults/kit_eco.placements.tsv \
+	    --banned $(KIT_UPDATE)/dont_use.txt > $(ECO_BUILD)/faults/check_kept.log 2>&1; then \
+	  echo "eco-check-faults: the placement targets passed planted faults"; exit 1; fi
+	grep 'check_kept: FAIL: 1 instances of banned cells' $(ECO_BUILD)/faults/check_kept.log
+	grep 'check_kept: FAIL: 1 macros moved' $(ECO_BUILD)/faults/check_kept.log
+	grep 'check_kept: FAIL: .* below 95.0%' $(ECO_BUILD)/faults/check_kept.log
+	@echo "eco-check-faults: the placement targets fail on every planted fault"
+
+# Sign-off of the ECO, then its own checks, each run whatever the others gave
+ECO_SIGNOFF_FLAGS ?=
+eco-signoff: eco
+	status=0; \
+	signoff run signoff/qdm_slice_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff -j 4 || status=1; \
+	for check in kit-update-faults eco-check eco-check-faults; do \
+	  echo "eco-signoff: running $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,211 @@
+# Kit-update ECO on the frozen database
+
+source [file join [file dirname [info script]] .. flow qdm_slice setup.tcl]
+source $root/flow/lib/openroad.tcl
+set eco_build $build/qdm_slice_eco
+set kit_update $build/kit_update
+set reports $eco_build/reports
+file mkdir $reports
+set_thread_count 4
+
+# Read every corner, each with its own copy of the SRAM's typical view
+# OpenSTA binds a library to one corner, so the typical corner reads a third copy under its own library name.
+set channel [open $sram_lib r]
+set text [read $channel]
+close $channel
+if {[regsub {library\s*\(\s*(\w+)\s*\)} $text {library (\1_third)} text] != 1} {
+  error "kit_eco: no library name in $sram_lib"
+}
+write_text $eco_build/views/$sram.third.lib $text
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners ss tt ff
+foreach {corner cell_lib macro_lib} [list \
+    ss $slow_lib $sram_lib \
+    tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $eco_build/views/$sram.third.lib \
+    ff $fast_lib [file rootname $sram_lib].second.lib] {
+  read_liberty -corner $corner $cell_lib
+  read_liberty -corner $corner $macro_lib
+}
+read_db $eco_build/frozen.odb
+puts "kit_eco: read the frozen database, [llength [[ord::get_db_block] getInsts]] instances"
+
+# Keep the flow's and the kit update's banned cells out, and time estimated wires with the updated layer RC
+set banned [read_lines $kit_update/dont_use.txt]
+set_dont_use [get_lib_cells [lsort -unique [concat [read_lines $dont_use_file] $banned]]]
+source $kit_update/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Swap every banned instance to the same family at drive 2, and stop where the family has no drive 2
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $banned} continue
+  if {![regsub {_1$} $master {_2} replacement] || [[ord::get_db] findMaster $replacement] eq "NULL"} {
+    error "kit_eco: [$inst getName] is a banned $master with no surviving drive 2"
+  }
+  replace_cell [$inst getName] $replacement
+  puts "kit_eco: [$inst getName] $master -> $replacement"
+  incr swapped
+}
+puts "kit_eco: $swapped banned instances swapped"
+
+# Read the parasitics that the updated rules give, each extracted in a session of its own
+# Nets that repair changes are then timed with the Liberty's wire load (EST-0027). Placement estimates made ahead of
+# the SPEF would serve them better, but repair_design then stops with EST-0104.
+foreach {corner name} {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95} {
+  read_spef -corner $corner $kit_update/cost/update/$name.spef
+}
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# Write setup and hold at every corner, and the electrical misses
+proc report_eco_timing {stage} {
+  global reports
+  set lines {}
+  foreach corner {ss tt ff} {
+    lappend lines [format "%s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+  set channel [open $reports/${stage}_electrical.txt r]
+  set text [read $channel]
+  close $channel
+  lappend lines "electrical_misses [regexp -all -line {\(VIOLATED\)\s*$} $text]"
+  lappend lines "instances [llength [[ord::get_db_block] getInsts]]"
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {capacitance slew fanout net} \
+    -digits 3 > $reports/${stage}_setup_paths.txt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {capacitance slew fanout net} \
+    -digits 3 > $reports/${stage}_hold_paths.txt
+  write_text $reports/${stage}_summary.txt [join $lines \n]
+  puts "kit_eco: $stage\n  [join $lines "\n  "]"
+}
+report_eco_timing before
+
+# Record each signal net's pins and where their cells stand
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Take the fill out and record every remaining cell's master and placement
+remove_fillers
+set frozen [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set before [net_signatures]
+global_route -start_incremental
+
+# Repair slew and capacitance, then setup with scan and test held off as in both sign-off modes
+# Setup is repaired by sizing and pin swaps alone. Changed nets have no parasitics in this session, so in run u2
+# a cloned gate was placed 435 um from its inputs, and the new wires cost 2.3 ns of setup once extracted.
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# Repair hold at every corner with scan and test free, so that the shift paths are repaired too
+# The case analysis of the first reading outlasts a second reading of the SDC, so it is removed first.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set ::flow_free_test 1
+read_constraints $func_sdc
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# Legalize new and resized cells around the unchanged ones, which stay locked
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen $name] || [lindex [dict get $frozen $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  incr locked
+}
+puts "kit_eco: $locked unchanged instances locked"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $frozen $name] 3]
+  }
+}
+check_placement -verbose
+
+# Count what changed against the frozen cells
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $frozen $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
+}
+set removed [expr {[dict size $frozen] + $added - [llength [$block getInsts]]}]
+puts "kit_eco: $added cells added, $removed removed, $resized resized, $moved moved"
+
+# Remove the wires of every net whose pins changed or moved, and route those nets again
+set rerouted 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "kit_eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# Repair the antennas of the new wires, routing again after each round while the count falls
+set antenna_nets [check_antennas]
+for {set round 1} {$round <= 2 && $antenna_nets} {incr round} {
+  puts "kit_eco: antenna round $round, $antenna_nets nets"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args
+  set previous $antenna_nets
+  set antenna_nets [check_antennas]
+  if {$antenna_nets >= $previous} break
+}
+check_antennas -report_file $reports/antennas.txt
+if {![design_is_routed -verbose]} { error "kit_eco: some nets are not routed" }
+
+# Fill the free sites and connect the supplies
+filler_placement [lmap size {8 4 2 1} {format sky130_fd_sc_hd__fill_%d $size}]
+check_placement -verbose
+global_connect
+check_supplies
+
+# Write the database, DEF and netlist before any extraction, which drops the router's patches
+write_db $eco_build/kit_eco.odb.tmp
+write_def $eco_build/kit_eco.def
+write_verilog $eco_build/kit_eco.v
+write_text $reports/changes.txt [join [list "cells_added $added" "cells_removed $removed" "cells_resized $resized" \
+  "cells_moved $moved" "nets_rerouted $rerouted" "banned_swapped $swapped"] \n]
+
+# Stream the GDS from the kit's cell and SRAM layouts
+set kit_gds [list $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram.gds]
+exec $env(PYTHON_EXE) $root/flow/lib/stream_gds.py --design $design --def $eco_build/kit_eco.def \
+  --tech $platform/sky130hd.lyt --lef $tech_lef $cell_lef $sram_lef --gds {*}$kit_gds \
+  --out $eco_build/kit_eco.gds.tmp >@ stdout 2>@ stderr
+file rename -force $eco_build/kit_eco.gds.tmp $eco_build/kit_eco.gds
+file rename -force $eco_build/kit_eco.odb.tmp $eco_build/kit_eco.odb
+puts "kit_eco: wrote kit_eco.odb, .def, .v and .gds"
