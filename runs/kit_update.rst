@@ -119,3 +119,165 @@ after.
 
 A flow that must absorb the update without an ECO needs about 0.41 ns more setup
 margin at ss in the functional mode than run f3 had.
+
+ECO on the frozen database
+--------------------------
+
+``make -j4 eco`` (rules in ``eco/eco.mk``, build folder ``build/qdm_slice_eco``)
+copies the f3 database to ``frozen.odb`` and its synthesized netlist to
+``frozen_synth.v`` once, so that a later run of the main flow leaves the ECO's start
+alone. ``eco/kit_eco.tcl`` then reads the frozen database at ss, tt and ff, keeps the
+flow's and the update's banned cells out, takes the updated layer RC, reads the
+updated extraction of u1 and works as follows:
+
+1. It swaps every banned instance to the same family at drive 2, and stops where the
+   family has none. The f3 database has no banned instance.
+2. It removes the fill, repairs slew and capacitance, repairs setup in the functional
+   mode with scan and test held off, and repairs hold at all three corners with scan
+   and test free, so that the shift paths are repaired too.
+3. It locks every unchanged cell, legalizes the new and resized cells between them,
+   and sets the locked cells back to their own status.
+4. It removes the wires of every net whose pins changed or moved, routes them again
+   (incremental global route, then detailed route), repairs antennas, fills and
+   writes ``kit_eco.odb``, ``.def``, ``.v`` and ``.gds``.
+
+The ECO's database is then extracted with the updated rules and timed as in u1
+(``build/qdm_slice_eco/timing.txt``).
+
+``make eco-check`` runs ``eco/check_kept.py`` on the instance placements of both
+databases: no instance of a banned cell, every macro at its frozen place and
+orientation, and at least 95% of the frozen standard cells (fill aside) at their frozen
+place. ``make eco-check-faults`` plants a moved macro, 6.25% of the cells moved by one
+site and one ``clkbuf_1`` into a copy of the ECO's placements, and passes only if the
+check fails on all three. It did on the placements of run u2 (93.71% kept, 7 of 8
+macros, 1 banned instance).
+
+Trials
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - u2
+     - Every move of ``repair_timing``, three antenna rounds
+     - Routed with 0 markers, 1 antenna net. Hold met at every corner, but setup at ss
+       fell to -2.576 ns: a cloned gate (``clone22699``) was placed 435 um from its
+       inputs, and ``_009141_`` went from 0.5 to 152 fF. Stopped
+   * - u3a
+     - Placement estimates ahead of the SPEF, so that repair sees the wires of the nets
+       it changes
+     - ``repair_design`` stopped with EST-0104 (inconsistent parasitics state)
+   * - u3
+     - Setup repaired by sizing and pin swaps alone (no cloning, buffering or buffer
+       removal), antenna rounds only while the count falls, two at most
+     - 98 cells resized and 11 pin swaps for setup (+0.053 ns as the repair estimated
+       it), 12 hold buffers. Routed with 0 markers, 7 antenna nets, 1 after the first
+       round. Not finished when this record was written
+
+Run u2 took 97 min: 33 min for the first detailed route (8 of them pin access) and
+15 to 19 min for each antenna round, of which pin access took 10 to 14. Its changes against the frozen database, as the script and
+``check_kept.py`` count them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - Cells added before antenna repair
+     - 38: 12 hold buffers (``clkdlybuf4s50_2``), 22 buffers of ``repair_design``,
+       4 clones
+   * - Antenna diodes added
+     - 71
+   * - Cells resized
+     - 121 (43 by ``repair_design``, 88 by setup repair)
+   * - Cells moved
+     - 56, the farthest by 19.3 um
+   * - Cells removed
+     - 0
+   * - Frozen standard cells in place
+     - 137,885 of 137,941 (99.96%)
+   * - Nets routed again
+     - 409 by the script's count, 1,232 by sign-off's ``nets_rerouted``
+
+Timing of run u2 on its own extraction with the updated rules, against the frozen
+database with the same rules (u1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (func)
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Slew misses
+     - Capacitance misses
+   * - ss
+     - -0.305 / -2.576 (270 endpoints)
+     - -0.082 / +0.164
+     - 982 / 364
+     - 80 / 45
+   * - tt
+     - +2.474 / +2.474
+     - -0.150 / +0.064
+     - 1 / 37
+     - 13 / 15
+   * - ff
+     - +3.053 / +3.052
+     - -0.118 / +0.055
+     - 0 / 34
+     - 3 / 5
+
+The shift mode gave the same hold and electrical figures, and setup of +3.549 ns at
+ss. Most new slew misses lie on one net of the buffer ``wire22683``, which
+``repair_design`` sized without wires on its output and to which antenna repair later
+added 11 diodes (4.60 ns at ss). The remaining antenna net is ``net18703`` into
+``place18702/A``, on met3 (side-area ratio 4,114 against 3,826). The SRAM 5 net of
+f3 (``din0[10]``) is no longer flagged.
+
+Sign-off trial
+~~~~~~~~~~~~~~
+
+``signoff/qdm_slice_eco.toml`` includes the specification's limits, gives each
+corner the updated rules, points at ``kit_eco.odb`` and ``kit_eco.gds``, and checks
+the ECO's netlist against ``frozen_synth.v``, the synthesized netlist of f3. The
+ECO's own ``kit_eco.v`` is not named there, because sign-off writes the final
+netlist from the database. Its ``[frozen]`` table starts on ``frozen.odb`` and keeps
+ports, pins, pin order and outline. A goal holds moved and removed cells to 5% of
+the 137,941 frozen standard cells.
+
+``signoff run signoff/qdm_slice_eco.toml --only frozen,goals,corners --out
+build/qdm_slice_eco/signoff_trial -j 4`` on run u2 (signoff 1.6d)::
+
+    PASS  frozen       4 of 4 items passed, 294 s
+    PASS  corners      15 of 15 items passed, 447 s
+            note: ss_100C_1v60 takes the project's own build/kit_update/rules.openrcx.sky130A.max.calibre as given
+    ERROR goals        1 of 3 items passed, 0 s
+            error bench_cycles_per_symbol: this run measured no figure bench_cycles_per_symbol; ...
+            error die_area_um2: this run measured no figure die_area_um2; ...
+    figures: frozen_cells_displaced_pct=0.040597
+
+The two goal errors come from the limits' own goals, whose figures only the bench
+and placement checks measure, so they are expected with ``--only``. Sign-off counted
+56 cells moved, 0 removed, 38 added and 121 resized, as the script did.
+
+Run u3 was in its second antenna round at the end of the time given to this work, so
+its extracted timing, its own checks and a sign-off trial on it are not in this
+record. Its figures so far, from the script's log: ``repair_design`` resized 43 cells
+and inserted 22 buffers on 132 nets, as in u2, because it runs before setup repair.
+Against the frozen database it added 34 cells (before antenna repair), resized 129,
+moved 60 and removed none, and 421 nets were routed again. These buffers are sized
+with the Liberty's wire load, so the capacitance and slew misses that u2 showed on
+``wire22683`` can come back.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- No ``signoff run`` of the slack, electrical, clocks, antenna, routing, drc, lvs,
+  equivalence or function checks on any ECO database. The u1 timing used the same
+  extraction and the same timer as sign-off and matched its f3 figures, but it is not
+  sign-off.
+- ``make eco`` as a whole (ECO, extraction and timing in one call) has run only for u2
+  and u3; ``make eco-signoff`` has not run.
+- ``make kit-update-faults`` runs outside CI until ``scripts/ci_test.sh`` calls it.
