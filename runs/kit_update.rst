@@ -34,7 +34,7 @@ From ``build/kit_update/kit_update.txt``:
      - Kit
      - Updated
    * - Banned cells
-     - 
+     - none
      - 27: 6 delay buffers, 6 clock buffers and 2 clock inverters of drive 1,
        13 cells of the 2111 functions (the same 27 that ``check_banned_cells.tcl`` bans)
    * - met1 layer RC (pF/um)
@@ -46,7 +46,7 @@ From ``build/kit_update/kit_update.txt``:
    * - met3 layer RC (pF/um)
      - 2.14962e-04
      - 2.36458e-04
-   * - Max rules, met1 over substrate at 0.14 um, coupling and fringe (pF/um)
+   * - Max rules, met1 over substrate at 0.14 um spacing, coupling and fringe (pF/um)
      - 9.88048e-05, 1.0111e-05
      - 1.08685e-04, 1.11221e-05
 
@@ -174,8 +174,9 @@ Trials
      - Setup repaired by sizing and pin swaps alone (no cloning, buffering or buffer
        removal), antenna rounds only while the count falls, two at most
      - 98 cells resized and 11 pin swaps for setup (+0.053 ns as the repair estimated
-       it), 12 hold buffers. Routed with 0 markers, 7 antenna nets, 1 after the first
-       round. Not finished when this record was written
+       it), 12 hold buffers. Routed with 0 markers. Antenna nets 7, then 1 after the
+       first round and 0 after the second. Fill, GDS and extraction had not ended when
+       this record was written
 
 Run u2 took 97 min: 33 min for the first detailed route (8 of them pin access) and
 15 to 19 min for each antenna round, of which pin access took 10 to 14. Its changes against the frozen database, as the script and
@@ -262,8 +263,8 @@ The two goal errors come from the limits' own goals, whose figures only the benc
 and placement checks measure, so they are expected with ``--only``. Sign-off counted
 56 cells moved, 0 removed, 38 added and 121 resized, as the script did.
 
-Run u3 was in its second antenna round at the end of the time given to this work, so
-its extracted timing, its own checks and a sign-off trial on it are not in this
+Run u3 had routed with no antenna net and was writing its database at the end of the
+time given to this work, so its extracted timing, its own checks and a sign-off trial on it are not in this
 record. Its figures so far, from the script's log: ``repair_design`` resized 43 cells
 and inserted 22 buffers on 132 nets, as in u2, because it runs before setup repair.
 Against the frozen database it added 34 cells (before antenna repair), resized 129,
