@@ -39,3 +39,4 @@ sincos:
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+include eco/eco.mk

@@ -8,9 +8,9 @@ HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 # The kit-update ECO database and its extraction rules
 ECO_RESULTS ?= $(FLOW_BUILD)/qdm_slice_eco
-ECO_ODB ?= $(ECO_RESULTS)/eco_final.odb
-ECO_GDS ?= $(ECO_RESULTS)/eco_final.gds
-ECO_NETLIST ?= $(ECO_RESULTS)/eco_final.v
+ECO_ODB ?= $(ECO_RESULTS)/kit_eco.odb
+ECO_GDS ?= $(ECO_RESULTS)/kit_eco.gds
+ECO_NETLIST ?= $(ECO_RESULTS)/kit_eco.v
 ECO_RULES ?= $(FLOW_BUILD)/kit_update/rules.openrcx.sky130A
 
 VIEWS_KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A

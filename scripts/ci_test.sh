@@ -43,6 +43,12 @@ fi
 scripts/xcheck.sh
 scripts/measure_loops.sh
 
+# Kit update views, and the update script's stop on each planted bad input
+step "kit update views"
+make kit-update
+step "kit update stops on planted bad inputs"
+make kit-update-faults
+
 # Flow through placement, which stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply
 step "flow through placement"
