@@ -39,8 +39,9 @@ kit-update-faults:
 # Frozen database and its synthesized netlist, copied once so that a later run of the main flow leaves them alone
 ECO_BUILD := $(FLOW_BUILD)/qdm_slice_eco
 ECO_FROZEN := $(ECO_BUILD)/frozen.odb
-$(ECO_FROZEN): SOURCE := $(FLOW_RESULTS)/6_final.odb
-$(ECO_BUILD)/frozen_synth.v: SOURCE := $(FLOW_RESULTS)/1_synth.v
+ECO_SOURCE ?= $(FLOW_RESULTS)
+$(ECO_FROZEN): SOURCE := $(ECO_SOURCE)/6_final.odb
+$(ECO_BUILD)/frozen_synth.v: SOURCE := $(ECO_SOURCE)/1_synth.v
 $(ECO_FROZEN) $(ECO_BUILD)/frozen_synth.v:
 	@mkdir -p $(@D)
 	@test -f $(SOURCE) || { echo "eco: no frozen $(SOURCE)"; exit 1; }
@@ -78,8 +79,9 @@ kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)
 
 # ECO on the frozen database, timed on its own extraction with the updated rules
 ECO_DB := $(ECO_BUILD)/kit_eco.odb
+ECO_ANTENNA_ROUNDS ?= 2
 $(ECO_DB): eco/kit_eco.tcl $(KIT_UPDATE)/kit_update.txt $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
-	$(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log
+	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log
 $(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_DB)))
 eco: $(call eco_summaries,$(ECO_BUILD)/timing)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt

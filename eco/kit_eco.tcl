@@ -111,11 +111,65 @@ foreach inst [$block getInsts] {
 set before [net_signatures]
 global_route -start_incremental
 
-# Repair slew and capacitance, then setup with scan and test held off as in both sign-off modes
+# Find the next surviving drive of a cell's family
+proc next_drive {master banned} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} { return "" }
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach cell [$library getMasters] {
+      set name [$cell getName]
+      if {![string match ${family}_* $name] || ![regexp {_(\d+)$} $name -> size]} continue
+      if {[string length $name] != [string length $family] + [string length $size] + 1} continue
+      if {$size <= $drive || $name in $banned} continue
+      if {$best eq "" || $size < $best_size} {
+        set best $name
+        set best_size $size
+      }
+    }
+  }
+  return $best
+}
+
+# Upsize the driver of each signal net that misses slew or capacitance, one drive step, ahead of any buffer
+# Clock nets, ports and macros are left as they stand. A swap keeps the net and its routed wire, whereas a buffer
+# splits the net into new nets that this session can time only on the Liberty's wire load.
+set dont_use_names [concat [read_lines $dont_use_file] $banned]
+report_check_types -max_slew -max_capacitance -violators > $reports/sizing_electrical.txt
+set channel [open $reports/sizing_electrical.txt r]
+set miss_pins [regexp -all -line -inline {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\))} [read $channel]]
+close $channel
+set drivers [dict create]
+foreach pin_name [lsort -unique $miss_pins] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {clkbuf|clkinv|dlclkp|dlygate|clkdlybuf} $master]} continue
+    dict set drivers [$inst getName] $master
+  }
+}
+set upsized 0
+dict for {name master} $drivers {
+  set replacement [next_drive $master $dont_use_names]
+  if {$replacement eq ""} continue
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $replacement]
+  incr upsized
+}
+puts "kit_eco: [llength [lsort -unique $miss_pins]] pins miss slew or capacitance, [dict size $drivers] signal drivers, $upsized upsized"
+
+# Buffer what sizing left, then repair setup with scan and test held off as in both sign-off modes
 # Setup is repaired by sizing and pin swaps alone. Changed nets have no parasitics in this session, so in run u2
 # a cloned gate was placed 435 um from its inputs, and the new wires cost 2.3 ns of setup once extracted.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# Note which cells exist ahead of hold repair, to tell its buffers from those of repair_design
+set before_hold [dict create]
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 
 # Repair hold at every corner with scan and test free, so that the shift paths are repaired too
 # The case analysis of the first reading outlasts a second reading of the SDC, so it is removed first.
@@ -123,6 +177,82 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set ::flow_free_test 1
 read_constraints $func_sdc
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# Put each hold buffer beside its load, and each buffer of repair_design beside its driver
+# Both nets of a new buffer are timed here on the Liberty's wire load, so the buffer is kept where one of them is
+# short. A repeater of repair_design then drives the long part of its net, so it is sized for that wire below.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc load_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} { return 0 }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+# Size a repeater for 0.25 fF of wire per um of its net's half-perimeter, within the ss capacitance that keeps
+# the buffer's output under the 1.5 ns slew limit
+set repeater_sizes {sky130_fd_sc_hd__buf_2 0.12 sky130_fd_sc_hd__buf_4 0.25 sky130_fd_sc_hd__buf_6 0.35
+  sky130_fd_sc_hd__buf_8 0.50 sky130_fd_sc_hd__buf_12 0.75 sky130_fd_sc_hd__buf_16 1e9}
+set relocated 0
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+  }
+  if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL"} continue
+  set hold [expr {![dict exists $before_hold [$inst getName]]}]
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set target ""
+  if {$hold && [llength $loads] == 1} {
+    set target [pin_location [lindex $loads 0]]
+  } elseif {!$hold} {
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set target [pin_location $iterm] }
+    }
+  }
+  if {$target eq ""} continue
+  lassign [$inst getLocation] x y
+  lassign $target target_x target_y
+  set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]
+  $inst setLocation $target_x $target_y
+  incr relocated
+  set master [[$inst getMaster] getName]
+  if {!$hold} {
+    set span [load_span $output]
+    set load [expr {0.25e-3 * $span + 0.003 * [llength $loads]}]
+    foreach {size limit} $repeater_sizes {
+      if {$load <= $limit} break
+    }
+    regexp {_(\d+)$} $master -> drive
+    regexp {_(\d+)$} $size -> needed
+    if {[string match *__buf_* $master] && $needed > $drive} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    puts [format "kit_eco: %s moved %.1f um to its driver, %s to %s for %.0f um and %d loads" [$inst getName] \
+      $distance $master [[$inst getMaster] getName] $span [llength $loads]]
+  } else {
+    puts [format "kit_eco: %s (%s) moved %.1f um to its load" [$inst getName] $master $distance]
+  }
+}
+puts "kit_eco: $relocated new buffers placed beside their load or driver"
 
 # Legalize new and resized cells around the unchanged ones, which stay locked
 set locked 0
@@ -157,6 +287,16 @@ foreach inst [$block getInsts] {
   if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
 }
 set removed [expr {[dict size $frozen] + $added - [llength [$block getInsts]]}]
+
+# Name every frozen cell that legalization moved by more than 10 um
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen $name]} continue
+  lassign [lindex [dict get $frozen $name] 1] x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($x - $new_x) + abs($y - $new_y)) / 1000.0}]
+  if {$distance > 10} { puts [format "kit_eco: %s moved %.1f um" $name $distance] }
+}
 puts "kit_eco: $added cells added, $removed removed, $resized resized, $moved moved"
 
 # Remove the wires of every net whose pins changed or moved, and route those nets again
@@ -175,8 +315,9 @@ set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/route_d
 detailed_route {*}$route_args
 
 # Repair the antennas of the new wires, routing again after each round while the count falls
+set antenna_rounds [expr {[info exists env(ECO_ANTENNA_ROUNDS)] ? $env(ECO_ANTENNA_ROUNDS) : 2}]
 set antenna_nets [check_antennas]
-for {set round 1} {$round <= 2 && $antenna_nets} {incr round} {
+for {set round 1} {$round <= $antenna_rounds && $antenna_nets} {incr round} {
   puts "kit_eco: antenna round $round, $antenna_nets nets"
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   detailed_route {*}$route_args
