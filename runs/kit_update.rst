@@ -124,22 +124,32 @@ ECO on the frozen database
 --------------------------
 
 ``make -j4 eco`` (rules in ``eco/eco.mk``, build folder ``build/qdm_slice_eco``)
-copies the f3 database to ``frozen.odb`` and its synthesized netlist to
-``frozen_synth.v`` once, so that a later run of the main flow leaves the ECO's start
-alone. ``eco/kit_eco.tcl`` then reads the frozen database at ss, tt and ff, keeps the
-flow's and the update's banned cells out, takes the updated layer RC, reads the
-updated extraction of u1 and works as follows:
+copies the database and synthesized netlist of the run in ``ECO_SOURCE`` (by default
+``build/qdm_slice``, which held f3) to ``frozen.odb`` and ``frozen_synth.v`` once, so
+that a later run of the main flow leaves the ECO's start alone. To start from another
+run, you must delete both copies and the cost folder ``build/kit_update/cost`` and set
+``ECO_SOURCE``, because the copy rule has no prerequisite. ``eco/kit_eco.tcl`` then
+reads the frozen database at ss, tt and ff, keeps the flow's and the update's banned
+cells out, takes the updated layer RC, reads the updated extraction of u1 at each
+corner (``read_spef -corner``) and works as follows:
 
 1. It swaps every banned instance to the same family at drive 2, and stops where the
    family has none. The f3 database has no banned instance.
-2. It removes the fill, repairs slew and capacitance, repairs setup in the functional
-   mode with scan and test held off, and repairs hold at all three corners with scan
-   and test free, so that the shift paths are repaired too.
-3. It locks every unchanged cell, legalizes the new and resized cells between them,
+2. It removes the fill and takes the driver of every signal net that misses slew or
+   capacitance on the extracted wires one drive up in its own family. Clock nets,
+   ports and the SRAMs are left alone, and so are clock and delay cells.
+3. ``repair_design`` buffers what sizing left. Setup is repaired in the functional
+   mode with scan and test held off, by sizing and pin swaps alone, and hold at all
+   three corners with scan and test free, so that the shift paths are repaired too.
+4. Each hold buffer is put beside its load. Each buffer of ``repair_design`` is put
+   beside the driver of its input, and is sized up where its net's half-perimeter at
+   0.25 fF/um, with 3 fF a load, exceeds what its drive can carry at ss.
+5. It locks every unchanged cell, legalizes the new and resized cells between them,
    and sets the locked cells back to their own status.
-4. It removes the wires of every net whose pins changed or moved, routes them again
-   (incremental global route, then detailed route), repairs antennas, fills and
-   writes ``kit_eco.odb``, ``.def``, ``.v`` and ``.gds``.
+6. It removes the wires of every net whose pins changed or moved, routes them again
+   (incremental global route, then detailed route), repairs antennas in at most
+   ``ECO_ANTENNA_ROUNDS`` rounds (2 by default) while the count falls, fills and writes
+   ``kit_eco.odb``, ``.def``, ``.v`` and ``.gds``.
 
 The ECO's database is then extracted with the updated rules and timed as in u1
 (``build/qdm_slice_eco/timing.txt``).
@@ -174,9 +184,21 @@ Trials
      - Setup repaired by sizing and pin swaps alone (no cloning, buffering or buffer
        removal), antenna rounds only while the count falls, two at most
      - 98 cells resized and 11 pin swaps for setup (+0.053 ns as the repair estimated
-       it), 12 hold buffers. Routed with 0 markers. Antenna nets 7, then 1 after the
-       first round and 0 after the second. Fill, GDS and extraction had not ended when
-       this record was written
+       it), 12 hold buffers. Legalization moved one cell 87.5 um. Routed with 0
+       markers. Antenna nets 7, then 1 after the first round and 0 after the second.
+       The session ended after fill and the VDD supply check without writing a
+       database, and its log shows no error, so u3 has no extracted timing
+   * - u4a
+     - Drivers of slew and capacitance misses upsized before ``repair_design``, and
+       every new buffer put beside its load where it has one, else beside its driver
+     - Two repeaters of ``repair_design`` (``wire22678``, ``wire22680``, both
+       ``buf_1``) were moved 726 and 733 um to their single load, which left their
+       drivers a wire of that length. Stopped in detailed route
+   * - u4
+     - As u4a, but only hold buffers go beside their load. Every buffer of
+       ``repair_design`` goes beside its driver and is sized for its wire. One
+       antenna round, to fit the time left
+     - See below
 
 Run u2 took 97 min: 33 min for the first detailed route (8 of them pin access) and
 15 to 19 min for each antenna round, of which pin access took 10 to 14. Its changes against the frozen database, as the script and
@@ -263,14 +285,97 @@ The two goal errors come from the limits' own goals, whose figures only the benc
 and placement checks measure, so they are expected with ``--only``. Sign-off counted
 56 cells moved, 0 removed, 38 added and 121 resized, as the script did.
 
-Run u3 had routed with no antenna net and was writing its database at the end of the
-time given to this work, so its extracted timing, its own checks and a sign-off trial on it are not in this
-record. Its figures so far, from the script's log: ``repair_design`` resized 43 cells
-and inserted 22 buffers on 132 nets, as in u2, because it runs before setup repair.
-Against the frozen database it added 34 cells (before antenna repair), resized 129,
-moved 60 and removed none, and 421 nets were routed again. These buffers are sized
-with the Liberty's wire load, so the capacitance and slew misses that u2 showed on
-``wire22683`` can come back.
+Run u4
+~~~~~~
+
+Run u4 is ``make -j4 eco ECO_ANTENNA_ROUNDS=1`` with ``eco/kit_eco.tcl`` as committed
+after the run (the commit changed comments only). Sizing the drivers first took most
+of the electrical misses away from ``repair_design``, and legalization moved no cell
+far. Setup repair made the same 98 resizes and 11 pin swaps as in u3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - u3
+     - u4
+   * - Drivers upsized ahead of ``repair_design``
+     - none
+     - 97 of 107 (10 had no larger drive)
+   * - Slew and capacitance misses found by ``repair_design``
+     - 109, 32
+     - 24, 31
+   * - ``repair_design``
+     - 43 resized, 22 buffers on 132 nets
+     - 2 resized, 12 buffers on 47 nets
+   * - Hold buffers
+     - 12
+     - 12, each moved 1.9 to 9.5 um to its load
+   * - Largest move in legalization
+     - 87.5 um
+     - 28.1 um (an upsized SRAM data flop)
+   * - Cells added, resized, moved (before antenna repair)
+     - 34, 129, 60
+     - 24, 185, 98
+   * - Nets routed again
+     - 421
+     - 536
+   * - Antenna nets after the first detailed route
+     - 7
+     - 19
+   * - Diodes in the first antenna round
+     - 47
+     - 164
+   * - Antenna nets at the end
+     - 0, after two rounds
+     - 9, after one round
+
+The 12 buffers of ``repair_design`` were moved 19 to 154 um to their drivers. Seven
+were sized up (five from ``buf_1`` to ``buf_2``, and ``wire22678`` and ``wire22680``
+from ``buf_1`` to ``buf_4`` for 813 and 773 um of wire). The first detailed route took
+29 min (9 of them pin access) and ended with 0 markers. The antenna round took 21 min
+and also ended with 0 markers.
+
+The script ended with a Tcl error (``invalid command name "_eco.odb,"``) after it had
+written and renamed every output. Its comments had been edited while the session ran,
+and OpenROAD reads the script as it runs it, so the tail it read had shifted. Make
+therefore failed the ECO rule, and a second ``make -j4 eco`` extracted and timed the
+written database. You must not edit ``eco/kit_eco.tcl`` while a run reads it.
+
+Timing of run u4 on its own extraction with the updated rules
+(``build/qdm_slice_eco/timing.txt``), against f3 with the kit's rules and with the
+updated rules (u1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (func)
+     - Setup WNS (ns), f3 / u1 / u4
+     - Hold WNS (ns)
+     - Slew misses
+     - Capacitance misses
+   * - ss
+     - +0.099 / -0.305 / -0.099 (9 endpoints, TNS -0.453)
+     - -0.027 / -0.082 / +0.133
+     - 167 / 982 / 110
+     - 17 / 80 / 33
+   * - tt
+     - +2.546 / +2.474 / +2.476
+     - -0.122 / -0.150 / +0.063
+     - 0 / 1 / 1
+     - 3 / 13 / 12
+   * - ff
+     - +3.097 / +3.053 / +3.054
+     - -0.102 / -0.118 / +0.046
+     - 0 / 0 / 0
+     - 1 / 3 / 3
+
+The shift mode gave the same hold and electrical figures, and setup of +3.562 ns at
+ss. Run u4 is the best ECO so far. It meets hold at every corner and has fewer slew
+misses at ss than f3 had, but it still misses setup at ss by 0.099 ns on 9 endpoints
+and has twice the capacitance misses of f3 there. It also leaves 9 antenna nets,
+because only one antenna round fitted the time. Its paths, the 9 antenna nets and
+the diodes' share of the slew misses have not been read yet.
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -279,6 +384,11 @@ Not run or not checked
   equivalence or function checks on any ECO database. The u1 timing used the same
   extraction and the same timer as sign-off and matched its f3 figures, but it is not
   sign-off.
-- ``make eco`` as a whole (ECO, extraction and timing in one call) has run only for u2
-  and u3; ``make eco-signoff`` has not run.
+- ``make eco`` as a whole (ECO, extraction and timing in one call) ran for u2 only.
+  u3 wrote no database, and u4's extraction and timing ran in a second call.
+  ``make eco-signoff``, ``make eco-check`` and a sign-off trial have not run on u4.
+- The upsizing step skips a missing pin without counting it, and the repeater sizes
+  rest on an assumed 0.25 fF/um, which no extraction has checked.
+- ``[[goal]]`` in ``signoff/qdm_slice_eco.toml`` names the 137,941 standard cells of
+  f3, so it must change when the ECO starts from another run.
 - ``make kit-update-faults`` runs outside CI until ``scripts/ci_test.sh`` calls it.
