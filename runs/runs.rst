@@ -134,5 +134,26 @@ cell area leaves out taps and the macros.
      - 629,710
      - ``clock_sram_eco``
 
+   * - g1 trial
+     - 76859cc, flow of 575e8c9 and 04c5467
+     - Placement, clock tree, global route stopped in repair
+     - +0.295 (clock tree, functional mode)
+     - 0.000
+     - +0.029 ff
+     - 0 (5.37 m)
+     - not routed
+     - 583,785
+     - ``closure_g2``
+   * - g2
+     - 1da179d, flow of 04c5467
+     - Detailed route, sign-off probe of the routed database
+     - -0.015 (global route, functional mode)
+     - -0.015
+     - +0.031 ff (global route)
+     - 0 (5.41 m)
+     - 0 router markers, 0 antenna nets
+     - 647,775 (global route)
+     - ``closure_g2``
+
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

@@ -1,0 +1,227 @@
+Closure run g2: SRAM interface, clock tree and hold at every corner
+===================================================================
+
+Run f3 left four sign-off checks open: electrical, antenna, clocks and slack. Each had its
+cause before the route: SRAM nets that spanned the die, a clock tree whose gated leaves were
+too weak and too wide, a gated branch that arrived late, and a hold repair that never looked
+at tt. Run g2 fixes each in the stage where it arises and routes anew. Its RTL is that of
+commit 1da179d, the frozen RTL with the slicer fix of the second review (case C5), and its
+flow is that of commit 04c5467. Trial g1 ran the same flow on the RTL before that fix, to
+judge the placement and the clock tree early. It was stopped at global route.
+
+The outline is now fixed in the floorplan script (die 3,100.86 x 2,067.20 um, core 3,060.38 x
+2,023.68 um). The floorplan database is byte for byte that of run f3, and the starting
+utilization is 46.01%.
+
+SRAM interface
+--------------
+
+In run f3, sign-off's worst slew and capacitance misses were all at the state store. The 20
+address and select nets of both ports went from one driver to all eight SRAMs, and the
+placer left the capture and write-data registers wherever their other connections pulled
+them. Global placement now gives each SRAM a ``buf_4`` of its own on each of the 20 shared
+nets (160 buffers), and places each SRAM's capture registers, write-data registers, their
+clock gates and its drivers in four rows just outside the 10 um halo, at the x of their pins
+(688 cells, 86 per SRAM). The cells stay fixed through global placement and are legalized
+with the rest. Fence regions were tried first, and the global placer stopped on them with
+GPL-0304 (a target density of 0 in each 20 um strip), so the cells are placed directly.
+
+The distance from each SRAM signal pin to the farthest pin of its net, on the placed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins (968)
+     - Run f3
+     - Run g2
+   * - Inputs over 100 um
+     - 380
+     - 90
+   * - Inputs over 500 um
+     - 344
+     - 0
+   * - Longest input net
+     - 1,757 um
+     - 434 um (a scan link from a write-data register)
+   * - Outputs over 100 um
+     - 89
+     - 0
+   * - Longest output net
+     - 155 um
+     - 31 um
+
+Clock tree
+----------
+
+Run f3's 914 slow clock pins hung behind the 32 tap-bank gates. In trial g1, sizing every
+clock gate to ``sdlclkp_4`` at the centre of its registers cut the worst clock-pin slew at tt
+(placement parasitics, after the tree) from 1.38 ns to 0.47 ns but left 937 pins over 150
+ps, because each tap gate's two leaves still drove 13 to 16 registers spread over 270 x 180
+um (0.17 to 0.22 ns). The tree stage now also:
+
+- splits each leaf whose registers see over 0.22 ns at ss (about 0.15 ns at tt) in two, with
+  a clone of its buffer at the centre of each half;
+- gives registers that the tree builder hung on upper nets a ``clkbuf_8`` for each group
+  within 60 um;
+- drives each SRAM clock pin from a ``clkbuf_8`` beside it, since the builder hung three of
+  them on an upper net whose driver stood 390 to 890 um away (0.73 ns at tt);
+- moves each gate that ends late onto the gate tree's root net, then delays the ungated
+  registers until no gate branch ends late, and pads the early branches up to them. Run
+  f3's balancing padded only early branches, so the save gate's branch stayed 0.95 ns late.
+
+A first version of the split also took reset and scan-enable nets for leaves, and its count
+of slow leaves grew from pass to pass (212, 351, 540), because every clone loaded the net
+above it. It was stopped, and the split now walks only the clock nets from each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, placement parasitics
+     - Run f3
+     - Run g2
+   * - Clock pins over 150 ps at tt
+     - 923 of 5,788
+     - 0 of 5,788
+   * - Worst clock-pin slew at tt
+     - 1.379 ns (SRAM 3 ``clk1``)
+     - 0.143 ns
+   * - Gate branches against the ungated mean at ss
+     - up to +0.95 ns
+     - -0.16 to +0.10 ns; SRAM clock pins up to +0.29 ns
+   * - Mean insertion delay of ``core_clk`` at ss
+     - 4.45 ns (sign-off)
+     - 5.01 ns
+   * - Cloned leaves, upper-net buffers, SRAM clock drivers
+     -
+     - 233, 246, 14
+   * - Setup in the functional mode at ss
+     - +0.301 ns
+     - +0.289 ns
+
+Slack
+-----
+
+The post-route stage is now ``repair`` (``5_repair.odb``). It times ss, tt and ff on wires
+extracted as sign-off extracts them, in a session of its own, and repairs slew,
+capacitance, setup and then hold at all three corners. A hold endpoint that
+``repair_timing`` leaves gets a ``clkdlybuf4s25_2`` on its own pin where setup has 0.6 ns to
+spare. A second round follows after the detailed route unless the extracted wires meet
+everything. The setup margin is 0.4 ns at ss, the cost of the kit update on the worst paths
+of run f3 (``kit_update``), and the global route stage repairs with a margin of 0.3 ns.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Run f3
+     - Run g2
+   * - Overflow
+     - 0
+     - 0
+   * - Wirelength
+     - 5.21 m
+     - 5.41 m
+   * - Setup, functional mode at ss
+     - -0.397 ns
+     - -0.015 ns
+   * - Hold at ff
+     - +0.020 ns
+     - +0.031 ns
+   * - Hold buffers
+     - 507 (0.92%)
+     - 567 (0.99%)
+   * - Standard cell area
+     - 621,594 um2
+     - 647,775 um2
+
+The worst setup paths at global route run from ``u_equalizer.step_half`` into the tap sums
+and through the equalizer's multipliers, 36 to 56 cells deep.
+
+Detailed route
+--------------
+
+The route stage needed the same three antenna rounds as run f3, but each cleared more,
+because no SRAM input waits at the end of a long net any more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - Run f3
+     - Run g2
+   * - Antenna nets after the first route and each round
+     - 129, 25, 8, 8
+     - 129, 13, 1, 0
+   * - Router markers
+     - 0
+     - 0
+   * - Wire length
+     - 4.12 m
+     - 4.33 m
+
+Sign-off probe of the routed database
+-------------------------------------
+
+Before the repair stage, ``signoff run`` judged the routed database ``5_route.odb`` with a
+copy of the configuration whose ``odb`` pointed at it, with ``--only
+design,corners,parasitics,slack,clocks,electrical,antenna,routing``. The repair stage had
+not changed anything yet, so these are the figures it starts from.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/ss_100C_1v60: 2382 pins over; worst ANTENNA_10420/DIODE 2.289 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 124 pins over; worst place13962/X 300.8 fF (at most 198.7)
+   PASS  slack        48 of 48 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.52302 ns (at most 0.5), ss_write_data[25]$_DFF_PN0_/CLK at 5.41, mean 4.887; 3 of 85 port registers over
+           fail slew/func/tt_025C_1v80: 157.47 ps (at most 150), cfg_tkp[4]$_DFFE_PN0P_/CLK; 6 of 5772 pins over
+   figures: wire_length_um=4.3254e+06 period_ns=12.5 setup_slack_ns=0.010026 hold_slack_ns=0.007542
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run f3 (final database)
+     - Run g2 (routed, before repair)
+   * - Setup, worst of both modes and corners
+     - +0.099 ns
+     - +0.010 ns
+   * - Hold, worst of both modes and corners
+     - -0.122 ns (tt)
+     - +0.008 ns
+   * - Clock pins over 150 ps at tt
+     - 914 (worst 589 ps)
+     - 6 (worst 157 ps)
+   * - Port skew of ``core_clk`` at ss
+     - 0.953 ns
+     - 0.523 ns
+   * - Slew and capacitance misses at ss
+     - 167 and 17
+     - 2,382 and 124
+   * - Antenna nets
+     - 1
+     - 0
+
+Hold, antennas and routing pass, and the clock misses shrank to a few pins. The slew
+misses grew: the route stage's antenna rounds put diodes on long nets after the last slew
+repair, and the worst pins are diode pins at 2.29 ns. The repair stage is the place for
+them, since it repairs slew and capacitance on the extracted wires, and its first round
+found 138 nets over the limit. The remaining clock misses are six register pins just over
+150 ps, with the split judged at 0.22 ns at ss on placement parasitics, and the save gate's
+branch, which still ends 0.52 ns after the mean at ss although the balancing put it within
+0.1 ns on placement parasitics.
+
+What was not run
+----------------
+
+Run g2's repair, finish and full sign-off (DRC, LVS, power, IR drop and the function checks
+on its netlist) had not ended when this record was written, and neither had the own checks
+on its final database. The figures above are the flow's reports and the probe's.

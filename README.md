@@ -7,55 +7,66 @@ feedback equalizer, and keeps the converged state of 128 tuned frequencies in ei
 It is one flat block, `qdm_slice`, on sky130hd at 80 MHz, with an AHB-Lite register
 slave at 50 MHz.
 
-![Routed layout of run f1 (the same layout as f2 and f3): two rows of four SRAMs and the logic in the centre band](runs/layout.png)
+![Routed layout of run g2 before its repair stage: two rows of four SRAMs and the logic in the centre band](runs/layout.png)
 
-The design is **not signed off**. Run f3 is one `make signoff` from a clean checkout of
-commit e17010c with an empty `build/` (`runs/clean_signoff.rst`): it rebuilt every stage
-to the GDS, byte for byte the databases of runs f1 and f2, ran `signoff run` in full
-(both modes, every corner, DRC, LVS and the function checks) and then every own check.
-Sign-off's verdict is SIGNOFF OPEN: 24 checks pass, among them DRC, LVS, IR drop, power,
-equivalence, crossings, routing and every function check, and setup is met at every
-corner. Four checks stay open, each with its figure in `signoff/pending`: hold on one
-scan link, clock slew and port skew, 167 slew and 17 capacitance misses, and one antenna
-net. The own checks pass. A trial ECO that buffered the SRAM pins (run f4,
-`runs/clock_sram_eco.rst`) met setup and hold at every corner in sign-off's slack check,
-but raised the slew misses from 167 to 432 and left two antenna nets, so it was not
-kept; the clock tree misses need the tree rebuilt where it is built.
+![Placement of run g2 after the clock tree: SRAM interface cells in red against the macros, clock gates in green](runs/placement.png)
 
-**RTL freeze** is declared on the RTL of commit 76859cc, unchanged since. From here on,
-an RTL change needs a reason from a report, a review or a failing test. The 46% outline
-on the frozen RTL is a die of 3,100.86 x 2,067.20 um (6.410 mm2).
+The design is **not signed off**. The last full sign-off is run f3, one `make signoff`
+from a clean checkout of commit e17010c (`runs/clean_signoff.rst`). Its verdict is SIGNOFF
+OPEN: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence, crossings, routing
+and every function check, and four stay open, each with its figure in `signoff/pending`:
+hold on one scan link, clock slew and port skew, 167 slew and 17 capacitance misses, and one
+antenna net.
+
+Run g2 rebuilds the layout with each of those four causes fixed at the stage where it
+arises (`runs/closure_g2.rst`): every SRAM gets its own drivers and its interface registers
+against its pin edges at global placement, the clock tree stage sizes the clock gates,
+splits the slow leaves, drives each SRAM clock pin from beside it and balances the gated
+branches from both sides, and the post-route stage, now named `repair`, repairs hold at ss,
+tt and ff on sign-off's extraction with 0.4 ns of setup kept for the kit update. Run g2 has
+reached the detailed route so far, and its figures below come from the flow's reports and
+from a sign-off probe of the routed database, not from a full sign-off. Its repair, finish
+and full sign-off, and the clean-checkout run that follows, are still to be run.
+
+**RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
+1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
+`doc/design_review.rst`) failed on a fallback that reset the new channel's restored state
+after a channel change, and the slicer now drops a fallback whose window closes in the flush
+cycle. The outline fixed at RTL freeze is a die of 3,100.86 x 2,067.20 um (6.410 mm2), now
+a goal of the locked limits and given to the floorplan script as it is.
 
 ## Targets and results
 
-Figures come from run f3 (RTL of 76859cc, flow of e17010c, sign-off 1.6d, `make signoff`
-from a clean checkout), whose layout is the one of run f2. Run f1 is the first pass on
-the same routing before the timing ECO.
+Run f3 (RTL of 76859cc, flow of e17010c, sign-off 1.6d) is the last full sign-off, one
+`make signoff` from a clean checkout. Run g2 (RTL of 1da179d, flow of 04c5467) rebuilds the
+layout with the closure fixes. Its column gives sign-off's probe of its routed
+database before the repair stage (`runs/closure_g2.rst`), the function checks of
+`signoff run --only lock,design,bench,coverage,mutants` on its RTL, and the flow's reports.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Run f3 | Run g2 |
 |---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | met, +0.099 ns (f1 missed by 0.444 ns) | sign-off, run f3 |
-| Fabric clock | 20 ns, 0.6 ns uncertainty | met | sign-off, run f3 |
-| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.027 ns at ss, -0.122 ns at tt, -0.102 ns at ff, one scan link | sign-off, run f3 |
-| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps on 914 pins, 0.953 ns on 3 port registers | sign-off, run f3 |
-| Slew and capacitance | Liberty and SDC | 167 slew and 17 capacitance misses at ss | sign-off, run f3 |
-| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC, sdc and constrained checks pass | sign-off, run f3 |
-| Scan shift | 25 MHz, 8 chains | 5,772 scan flops in chains of 809 to 810 (core) and 106 (fabric), every chain shifts on the final netlist | `make scan-shift`, run f3 |
-| Outline | 3:2 at 46% starting utilization | 3,100.86 x 2,067.20 um die, 46.01% | floorplan of runs f1 and f3 |
-| Throughput | at most 11 cycles per symbol | 11 | bench run `test=workload`, sign-off run f3 |
-| Restore from the command register | at most 12 cycles | 7 | `make loops`, run f3 |
-| Carrier loop | within 11 cycles | 11, bit-exact against the model | `make loops`, `test=workload`, run f3 |
-| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized, at `NUM_CMAC` = 6 | sign-off, run f3 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | sign-off, run f3 |
-| Coverage | 90% of lines and branches | 100% and 99.85% | sign-off, run f3 |
-| Hold buffers | under 8% of cell area | 0.98% (541 buffers) | `make hold-share`, run f3 |
-| Banned cells of the kit update | none | none of the 27 banned cell types in the final database | `make banned-cells`, run f3 |
-| Routing layers | met1 to met4 | met1 to met4, 0 router markers | sign-off routing, run f3 |
-| IR drop | 3% per rail | 0.41% on VDD, 0.39% on VSS, fed at both ends of every met5 strap, 3 mW per SRAM | sign-off, run f3 |
-| Power | | 121.6 mW on the workload | sign-off, run f3 |
-| DRC, LVS | clean | DRC clean (236 KLayout rules), LVS clean (SRAMs as black boxes) | sign-off, run f3 |
-| Antennas | none | 1 net into SRAM 5 (8 in f1) | sign-off, run f3 |
-| Kit update ECO | same limits | not started | |
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | met, +0.099 ns | met, +0.010 ns (probe); the repair stage aims at +0.4 ns for the kit update |
+| Fabric clock | 20 ns, 0.6 ns uncertainty | met | met (probe) |
+| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.027 ns at ss, -0.122 ns at tt, -0.102 ns at ff, one scan link | met at every corner, +0.008 ns (probe) |
+| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps on 914 pins, 0.953 ns on 3 port registers | 157 ps on 6 pins, 0.523 ns on 3 port registers (probe) |
+| Slew and capacitance | Liberty and SDC | 167 slew and 17 capacitance misses at ss | 2,382 slew (mostly antenna diode pins) and 124 capacitance misses at ss before the repair stage (probe) |
+| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC, sdc and constrained checks pass | in the SDC, not run on g2 |
+| Scan shift | 25 MHz, 8 chains | 5,772 scan flops in chains of 809 to 810 (core) and 106 (fabric), every chain shifts on the final netlist | chains pass the floorplan check on the placed database; shift not run |
+| Outline | 3:2 at 46% starting utilization, die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um die, 46.01% | the same die, given to the floorplan, 46.01% |
+| Throughput | at most 11 cycles per symbol | 11 | 11 (bench run `test=workload`) |
+| Restore from the command register | at most 12 cycles | 7 (`make loops`) | not run |
+| Carrier loop | within 11 cycles | 11, bit-exact against the model | bit-exact in `test=workload`; `make loops` not run |
+| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized, at `NUM_CMAC` = 6 | 69,599 synthesized (66,378 without buffers and ties) |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | 96.7% and 90% |
+| Coverage | 90% of lines and branches | 100% and 99.85% | 100% and 99.85% |
+| Hold buffers | under 8% of cell area | 0.98% (541 buffers, `make hold-share`) | 0.98% (567 buffers, flow report of the routed database) |
+| Banned cells of the kit update | none | none of the 27 banned cell types (`make banned-cells`) | not run; the don't-use list is unchanged |
+| Routing layers | met1 to met4 | met1 to met4, 0 router markers | met1 to met4, 0 router markers, routing check passes (probe) |
+| IR drop | 3% per rail | 0.41% on VDD, 0.39% on VSS, fed at both ends of every met5 strap, 3 mW per SRAM | not run |
+| Power | | 121.6 mW on the workload | not run |
+| DRC, LVS | clean | DRC clean (236 KLayout rules), LVS clean (SRAMs as black boxes) | not run |
+| Antennas | none | 1 net into SRAM 5 | none (probe) |
+| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`); the ECO is in trial | |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
 synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest the plan
@@ -77,9 +88,13 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/qdm_slice/` |
 | `make cts`, `make grt`, `make route`, `make finish` | back-end stages to `6_final.odb` and its GDS |
-| `make eco` | timing and antenna ECO on the routed database (`5_eco.odb`), with sign-off's extraction, between route and finish |
+| `make repair` | post-route repair of the routed database (`5_repair.odb`) on sign-off's extraction at ss, tt and ff, between route and finish |
 | `make signoff` | every stage, then `signoff run` in full and every own check (5 h 0 min from an empty `build/` at 8 threads in run f3, on a machine busy with other runs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make xcheck`, `make loops`, `make check-floorplan`, `make banned-cells`, `make hold-share`, `make scan-shift` | the project's own checks one at a time |
+| `make pin-orders` | the resampler and FEC pin orders in `doc/`, from the signed database (give `HANDOFF_RUN`, the run's name) |
+| `make views`, `make views-main`, `make views-eco` | hand-off views under `build/views/`: GDS, LEF abstract, Liberty models per corner, netlist, SPEF per corner and a self-contained SDC |
+| `make clock-insertion` | clock insertion delay at each corner, from the views' SPEF |
+| `scripts/layout_picture.sh`, `scripts/placement_picture.sh` | the layout picture and the placement picture with the SRAM interface cells and clock gates |
 
 `build/` holds every result and is rebuilt from the committed files. A flow stage reruns
 when the content of its inputs changes.
