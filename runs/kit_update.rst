@@ -142,8 +142,9 @@ corner (``read_spef -corner``) and works as follows:
    mode with scan and test held off, by sizing and pin swaps alone, and hold at all
    three corners with scan and test free, so that the shift paths are repaired too.
 4. Each hold buffer is put beside its load. Each buffer of ``repair_design`` is put
-   beside the driver of its input, and is sized up where its net's half-perimeter at
-   0.25 fF/um, with 3 fF a load, exceeds what its drive can carry at ss.
+   beside the driver of its input. It is sized up where its net's half-perimeter at
+   0.25 fF/um, with 3 fF a load, exceeds a load set below the ss Liberty limit of its
+   drive (0.12 pF for ``buf_2`` up to 0.75 pF for ``buf_12``).
 5. It locks every unchanged cell, legalizes the new and resized cells between them,
    and sets the locked cells back to their own status.
 6. It removes the wires of every net whose pins changed or moved, routes them again
@@ -289,7 +290,7 @@ Run u4
 ~~~~~~
 
 Run u4 is ``make -j4 eco ECO_ANTENNA_ROUNDS=1`` with ``eco/kit_eco.tcl`` as committed
-after the run (the commit changed comments only). Sizing the drivers first took most
+while it ran (the commit changed only comments after the start). Sizing the drivers first took most
 of the electrical misses away from ``repair_design``, and legalization moved no cell
 far. Setup repair made the same 98 resizes and 11 pin swaps as in u3.
 
@@ -386,7 +387,9 @@ Not run or not checked
   sign-off.
 - ``make eco`` as a whole (ECO, extraction and timing in one call) ran for u2 only.
   u3 wrote no database, and u4's extraction and timing ran in a second call.
-  ``make eco-signoff``, ``make eco-check`` and a sign-off trial have not run on u4.
+  ``make eco-check`` passed on u4 (0 banned instances, 8 of 8 macros in place, 137,843
+  of 137,941 frozen standard cells in place, 99.93%). ``make eco-signoff`` and a
+  sign-off trial have not run on u4.
 - The upsizing step skips a missing pin without counting it, and the repeater sizes
   rest on an assumed 0.25 fF/um, which no extraction has checked.
 - ``[[goal]]`` in ``signoff/qdm_slice_eco.toml`` names the 137,941 standard cells of
