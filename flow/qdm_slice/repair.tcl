@@ -72,6 +72,31 @@ proc timing_met {} {
   return $met
 }
 
+# Route the changed nets, and route again after removing the wires of every net on a cell whose pin the
+# router finds without an access point
+# In run g2 the router stopped with DRT-1231 on a pin of a net that the repair had not touched.
+proc route_changed {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {tee -variable output [list detailed_route {*}$route_args]} message]} return
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} { error "repair: no instance for pin $pin" }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "repair: attempt $attempt, wires removed from the nets of [$inst getName]"
+    }
+    global_route -end_incremental
+  }
+  error "repair: pins without access point after four attempts"
+}
+
 # Repair in rounds on the extracted wires, each ended by a detailed route of the changed nets
 set stage 5_route
 for {set round 1} {$round <= 2} {incr round} {
@@ -112,13 +137,13 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -end_incremental -congestion_report_file $reports/repair_${round}_congestion.rpt
 
   set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
-  detailed_route {*}$route_args
+  route_changed $route_args
 
   # Repair the antennas of the rerouted nets
   for {set antenna_round 1} {$antenna_round <= 2 && [check_antennas]} {incr antenna_round} {
     puts "repair: round $round, antenna round $antenna_round"
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
+    route_changed $route_args
   }
   if {![design_is_routed -verbose]} { error "repair: some nets are not routed" }
   global_connect

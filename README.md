@@ -66,7 +66,7 @@ database before the repair stage (`runs/closure_g2.rst`), the function checks of
 | Power | | 121.6 mW on the workload | not run |
 | DRC, LVS | clean | DRC clean (236 KLayout rules), LVS clean (SRAMs as black boxes) | not run |
 | Antennas | none | 1 net into SRAM 5 | none (probe) |
-| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`); the ECO is in trial | |
+| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`) | ECO trial u4 on f3's database, extracted with the updated rules: setup -0.099 ns at ss on 9 endpoints, hold met at every corner, 110 slew and 33 capacitance misses, 9 antenna nets; no sign-off run on it |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
 synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest the plan
