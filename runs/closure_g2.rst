@@ -219,6 +219,34 @@ found 138 nets over the limit. The remaining clock misses are six register pins 
 branch, which still ends 0.52 ns after the mean at ss although the balancing put it within
 0.1 ns on placement parasitics.
 
+Repair stage
+------------
+
+The first repair round started from the routed database as extracted at ss, tt and ff:
+
+.. code-block:: text
+
+   repair_1_before: setup_wns_slow_ns -0.460
+   repair_1_before: hold_wns_fast_ns 0.008
+   repair_1_before: hold_wns_slow_ns 0.118
+   repair_1_before: hold_wns_typical_ns 0.009
+   repair_1_before: hold_buffer_share_pct 0.98
+
+These figures leave scan and test free, so the setup figure includes shift paths that
+sign-off's functional mode holds off. ``repair_design`` mended 141 nets over the slew and
+capacitance limits (126 cells resized, 20 buffers), setup repair in the functional mode
+reached +0.406 ns on its own estimate against the 0.4 ns target, hold repair mended 14
+endpoints, and 602 nets lost their wires. The detailed route of those nets then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_carrier.table_direct\[4\]$_DFF_PN0_/RESET_B does not have access point
+
+The net was not one that the repair had changed. The stage now catches the error, removes
+the wires of every net on the named cell, routes them globally again and retries, up to
+four times (commit 2102e4d). That version was started again from the routed database
+and had not reached its detailed route when this record was written.
+
 What was not run
 ----------------
 

@@ -146,8 +146,8 @@ cell area leaves out taps and the macros.
      - ``closure_g2``
    * - g2
      - 1da179d, flow of 04c5467
-     - Detailed route, sign-off probe of the routed database
-     - -0.015 (global route, functional mode)
+     - Detailed route, sign-off probe of the routed database; repair stopped with DRT-1231
+     - -0.015 (global route, functional mode), +0.010 (probe)
      - -0.015
      - +0.031 ff (global route)
      - 0 (5.41 m)
