@@ -246,8 +246,10 @@ run again.
 The other nine runs passed as before, and all twelve took 20.1 s of simulation. The
 verdict was SIGNOFF FAIL on the bench check alone. After the slicer drops a fallback
 that meets the flush, the same command (report ``build/rtlfix_bench/report.json``) passed
-all twelve runs, ``test=hold,retune_window`` included, with 11 cycles per symbol.
-Coverage and mutants were not run again on that RTL at that point.
+all twelve runs, ``test=hold,retune_window`` included, with 11 cycles per symbol. On
+that RTL, ``signoff run --only lock,design,bench,coverage,mutants`` (report
+``build/rtlfix_function/report.json``) gave 100% of lines, 99.85% of branches, and mutants
+caught at 96.7% of all and 90% of control.
 
 Cases that meet
 ---------------
