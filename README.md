@@ -35,7 +35,7 @@ g2, and the clean-checkout run that follows, are still to be run.
 `doc/design_review.rst`) failed on a fallback that reset the new channel's restored state
 after a channel change, and the slicer now drops a fallback whose window closes in the flush
 cycle. The outline fixed at RTL freeze is a die of 3,100.86 x 2,067.20 um (6.410 mm2), now
-a goal of the locked limits and given to the floorplan script as it is.
+a goal of the specification's limits and given to the floorplan script as it is.
 
 ## Targets and results
 
