@@ -244,8 +244,10 @@ endpoints, and 602 nets lost their wires. The detailed route of those nets then 
 
 The net was not one that the repair had changed. The stage now catches the error, removes
 the wires of every net on the named cell, routes them globally again and retries, up to
-four times (commit 2102e4d). That version was started again from the routed database
-and had not reached its detailed route when this record was written.
+four times (commit 2102e4d). Started again from the routed database, that version
+repeated the first round's repair, met DRT-1231 on the same pin, removed the wires of
+that cell's nets, and its second attempt passed 30% of the router's first pass with no
+further DRT-1231. The route had not ended when this record was written.
 
 What was not run
 ----------------

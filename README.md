@@ -26,8 +26,8 @@ branches from both sides, and the post-route stage, now named `repair`, repairs 
 tt and ff on sign-off's extraction with 0.4 ns of setup kept for the kit update. Run g2 has
 reached the detailed route so far, and its figures below come from the flow's reports and
 from a sign-off probe of the routed database, not from a full sign-off. Its repair stage
-stopped at its detailed route on a pin without an access point (DRT-1231), and the stage
-now retries after removing that cell's wires. The repair, finish and full sign-off of run
+stopped at its detailed route on a pin without an access point (DRT-1231). The stage now
+retries after removing that cell's wires, and in its second start it got past that pin. The repair, finish and full sign-off of run
 g2, and the clean-checkout run that follows, are still to be run.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
