@@ -139,9 +139,15 @@ set channel [open $reports/sizing_electrical.txt r]
 set miss_pins [regexp -all -line -inline {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\))} [read $channel]]
 close $channel
 set drivers [dict create]
+set port_misses 0
 foreach pin_name [lsort -unique $miss_pins] {
   set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} continue
+  if {$pin eq ""} {
+    # A port is left as it stands and counted; a name that is neither pin nor port stops the ECO
+    if {[get_ports -quiet $pin_name] eq ""} { error "kit_eco: no pin or port $pin_name in the electrical report" }
+    incr port_misses
+    continue
+  }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   foreach iterm [$net getITerms] {
@@ -159,7 +165,7 @@ dict for {name master} $drivers {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $replacement]
   incr upsized
 }
-puts "kit_eco: [llength [lsort -unique $miss_pins]] pins miss slew or capacitance, [dict size $drivers] signal drivers, $upsized upsized"
+puts "kit_eco: [llength [lsort -unique $miss_pins]] pins miss slew or capacitance ($port_misses of them ports, left as they stand), [dict size $drivers] signal drivers, $upsized upsized"
 
 # Buffer what sizing left, then repair setup with scan and test held off as in both sign-off modes
 # Setup is repaired by sizing and pin swaps alone. Changed nets have no parasitics in this session, so in run u2

@@ -119,7 +119,7 @@ INPUTS_cts := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/clock.tcl $(FLOW_SCRIPTS
 INPUTS_grt := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/grt.tcl constraints/$(FLOW_DESIGN).func.sdc \
   $(FLOW_RESULTS)/4_cts.odb
 INPUTS_route := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(FLOW_RESULTS)/5_1_grt.odb
-INPUTS_repair := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl \
+INPUTS_repair := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/clock.tcl flow/lib/clock_repair.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.tcl \
   constraints/$(FLOW_DESIGN).func.sdc $(FLOW_VIEWS)/$(SRAM).third.lib $(FLOW_TYPICAL_LIBERTY) \
   $(FLOW_RESULTS)/5_route.odb
 INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/stream_gds.py $(FLOW_SCRIPTS)/finish.tcl \

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/reports.tcl
 source $root/flow/lib/extract.tcl
+source $root/flow/lib/clock.tcl
+source $root/flow/lib/clock_repair.tcl
 open_stage 5_route {slow typical fast}
 
 # Read the functional constraints against the built tree, with scan and test left free
@@ -30,6 +32,43 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
+}
+
+# Record each placed cell's master and location
+proc cell_signatures {} {
+  set signatures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set signatures [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return $signatures
+}
+
+# Legalize the new and resized cells with every unchanged cell locked, so that no neighbour moves onto the
+# wires of nets that keep their route
+# In run g2's first repair, legalizing with every cell free moved cells by 10,040 um in all and sent 4,095
+# nets to the router, whose first passes then held 95,000 to 110,000 violations.
+# Tie cells stay free for their placement padding. Where a new tie cell's padding still fails against a locked
+# neighbour (DPL-0033, seen once in run g2 on a tie cell that repair_design added for an SRAM pin), the
+# legalizer runs again with every cell free, which moves only the cells that break a rule.
+proc legalize_changed {unchanged} {
+  global tie_cell
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $unchanged $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getName] eq $tie_cell} continue
+    if {[dict get $unchanged $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "repair: [llength $locked] unchanged cells locked for legalization"
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$failed} {
+    puts "repair: legalization with locked cells failed ($message), legalizing again with every cell free"
+    detailed_placement
+  }
 }
 
 # Extract a saved stage in a session of its own and time the wires as sign-off extracts them
@@ -104,10 +143,18 @@ for {set round 1} {$round <= 2} {incr round} {
   report_stage_timing repair_${round}_before
   if {$round > 1 && [timing_met]} break
   set before [net_signatures]
+  set unchanged [cell_signatures]
   global_route -start_incremental
 
+  # Mend the tree's far branches and slow clock pins on the extracted wires, ahead of timing repair
+  # A leaf buffer at 0.69 ns of input slew at ss ends on time; the far ones were at 1.20 ns and more.
+  clone_far_clock_drivers {core_clk ahb_hclk} 0.9 0.4
+  isolate_slow_clock_pins {core_clk ahb_hclk} 0.22 sky130_fd_sc_hd__clkbuf_8
+
   # Repair slew and capacitance on the extracted wires, which global route parasitics underestimated
-  repair_design
+  # The margins leave room for the diodes that the antenna rounds below add to rerouted nets; in run g2
+  # the route stage's diodes, added after its last slew repair, left 2,382 pins over the slew limit at ss.
+  repair_design -slew_margin 20 -cap_margin 15
 
   # Repair setup at the slow corner in the functional mode, as sign-off times it
   # With scan_en free, the worst endpoints are scan enables behind hold buffers, which stopped the repair there.
@@ -120,7 +167,7 @@ for {set round 1} {$round <= 2} {incr round} {
   read_constraints $func_sdc
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
   patch_hold sky130_fd_sc_hd__clkdlybuf4s25_2 0.6
-  detailed_placement
+  legalize_changed $unchanged
   check_placement -verbose
 
   # Remove the wires of every net whose pins changed or moved, and route those nets again
