@@ -11,10 +11,11 @@ KIT_INPUTS := scripts/kit_update.py $(KIT_RULES).min.calibre $(KIT_RULES).nom.ca
   $(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib)
 
-ECO_TARGETS := kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff $(KIT_UPDATE)/kit_update.txt
+ECO_TARGETS := kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff eco-hold-share eco-banned-cells \
+  $(KIT_UPDATE)/kit_update.txt
 $(ECO_TARGETS): SHELL := /bin/bash
 $(ECO_TARGETS): .SHELLFLAGS := -o pipefail -ec
-.PHONY: kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff
+.PHONY: kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff eco-hold-share eco-banned-cells
 
 # Kit update views, written from the installed kit
 kit-update: $(KIT_UPDATE)/kit_update.txt
@@ -104,12 +105,18 @@ eco-check-faults: $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/kit_eco.placem
 	grep 'check_kept: FAIL: .* below 95.0%' $(ECO_BUILD)/faults/check_kept.log
 	@echo "eco-check-faults: the placement targets fail on every planted fault"
 
+# Hold-buffer share and banned cells on the ECO database, by the checks of the main flow
+eco-hold-share: $(ECO_DB)
+	CHECK_DB=$(ECO_DB) $(OPENROAD) scripts/check_hold_share.tcl
+eco-banned-cells: $(ECO_DB)
+	CHECK_DB=$(ECO_DB) $(OPENROAD) scripts/check_banned_cells.tcl
+
 # Sign-off of the ECO, then its own checks, each run whatever the others gave
 ECO_SIGNOFF_FLAGS ?=
 eco-signoff: eco
 	status=0; \
 	signoff run signoff/qdm_slice_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff -j 4 || status=1; \
-	for check in kit-update-faults eco-check eco-check-faults; do \
+	for check in kit-update-faults eco-check eco-check-faults eco-hold-share eco-banned-cells; do \
 	  echo "eco-signoff: running $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
 	done; \

@@ -189,7 +189,8 @@ own-faults: $(FLOW_RESULTS)/6_final.odb
 	grep 'scan_shift: FAIL, 1 chains' $(FLOW_FAULTS)/scan_shift.log
 	@echo "own-faults: every own check fails on its planted fault"
 
-# Sign-off: the command in full, then the project's own checks, each run whatever the others gave
+# Sign-off: the command in full, then the project's own checks, each run whatever the others gave, and then
+# the kit-update ECO on the final database with its sign-off and own checks (eco-signoff in eco/eco.mk)
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := xcheck loops check-floorplan hold-share banned-cells scan-shift own-faults
 signoff: $(FLOW_RESULTS)/6_final.odb
@@ -199,4 +200,6 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	echo "signoff: running the kit-update ECO and its sign-off"; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "signoff: eco-signoff FAILED"; status=1; }; \
 	exit $$status

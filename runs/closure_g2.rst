@@ -249,6 +249,40 @@ repeated the first round's repair, met DRT-1231 on the same pin, removed the wir
 that cell's nets, and its second attempt passed 30% of the router's first pass with no
 further DRT-1231. The route had not ended when this record was written.
 
+Repair stage, second version
+----------------------------
+
+The probe's clock misses came from wires that the tree stage could not see on placement
+parasitics. Timed on the probe's extraction at ss, the save clock's second-level buffer
+``clkbuf_2_0_0_u_warm_start.save_clock`` stands at y = 704 um and drives ten leaf buffers
+along the state store's lower row (y = 147 to 171 um, x = 853 to 1,478 um) and three near
+it; the far ten see 1.20 to 1.29 ns of input slew, the next worst leaf 0.69 ns, and the
+write-data registers below them end at 5.41 ns against a mean of 4.887 ns. The six
+configuration registers over 150 ps hang on an upper net of the configuration clock, 460
+um from its driver (0.248 ns at ss, 0.157 ns at tt). The repair stage now mends both on
+the extracted wires before any timing repair (``flow/lib/clock_repair.tcl``): a clock
+buffer with over 0.9 ns of input slew at ss, below which some register ends more than 0.4
+ns after the mean of all the clock's registers, moves to a clone of its driver placed at
+the centre of the moved buffers; registers with over 0.22 ns of clock slew at ss get a
+``clkbuf_8`` for each group within 60 um.
+
+A first trial cloned every clock buffer over 0.9 ns, 48 buffers under five drivers, among
+them 38 of the gate tree whose registers were not late. The tap bank's arrivals moved, hold
+repair then found 534 endpoints (scan links of the tap bank, worst -0.601 ns) and added 520
+buffers, and legalization with every cell free moved cells by 10,040 um in all. 4,095 nets
+lost their wires, and the router's passes held 110,468, 95,169 and, 70% into the third,
+77,779 violations, against 61,844, 40,571 and 38,534 in the route stage's full route. It
+was stopped after 47 minutes of routing. The clone now requires a late register below, and
+legalization locks every cell whose master and place the repair left unchanged. With those
+two changes, round 1 cloned three drivers for 25 far buffers, hold repair found 232
+endpoints, and legalization moved 1,003 cells by 3,300 um in all. That start then stopped
+on the legalizer's padding check (DPL-0033) on a new cell named after SRAM 2,
+``u_state_store.g_macro[2].u_sram.u_macro_18492``. The tie cell is the only master with
+placement padding, so this was read as a tie cell that the repair added for an SRAM pin,
+whose padding could not hold against locked neighbours; its master was not looked up. Tie cells are now
+left free, and a failed legalization with locked cells is followed by one with every cell
+free.
+
 What was not run
 ----------------
 
