@@ -283,9 +283,51 @@ whose padding could not hold against locked neighbours; its master was not looke
 left free, and a failed legalization with locked cells is followed by one with every cell
 free.
 
+Release run from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 7"`` was started on a clean checkout of commit
+fee89c3 with an empty ``build/`` and an empty ``HOME``. Synthesis to global placement took
+39 minutes, placement 2, the tree 12, global route 28 and the detailed route 106. Its databases up to
+``5_route.odb`` are byte for byte those of run g2's build (``md5sum`` of ``1_synth.v``,
+``5_1_grt.odb`` and ``5_route.odb``), so the flow repeats exactly at 8 threads. Its repair
+stage, started with the first version above, was stopped; the checkout was moved to commit
+8707b5c (repair and ECO scripts only) and ``make signoff`` resumed from the repair stage.
+
+Router passes of the repair stage
+---------------------------------
+
+In that resumed run, round 1 cloned three clock drivers for 25 far buffers (two of the gate
+tree, whose tap registers end more than 0.4 ns late, and the save clock's), gave the six
+configuration registers their ``clkbuf_8``, mended 444 slew and 17 capacitance misses
+(393 cells resized, 65 buffers), repaired setup and 232 hold endpoints (231 buffers),
+locked 90,626 unchanged cells, and 2,065 nets lost their wires. The detailed route then
+again stopped at once with DRT-1231 on ``u_carrier.table_direct[4]``'s ``RESET_B``, and the
+retry in the same session routed with these violation counts after each pass:
+
+.. code-block:: text
+
+   0th  120,848      1st  98,651      2nd  93,631
+   Short on met1 62,288, on met2 13,991; metal spacing on met1 10,848
+
+The route stage's full route of the same design ended its passes at 61,844, 40,571, 38,534
+and 6,537 and then reached 0. The same pattern came in every start of the repair stage
+that met DRT-1231 (the trial above: 110,468, 95,169, 77,779 partway through the third), and
+it does not follow the number of rerouted nets (602, 2,065 or 4,095), so the locked
+legalization did not remove it. The run was stopped as not converging, about 95 minutes into
+its route.
+
+Reading: the wire length after each pass stays at 4.29 m, that of the whole routed design,
+and most markers are met1 shorts. That fits a second ``detailed_route`` call in one session
+that routes on top of the state left by the failed first call, rather than the edits of the
+repair, but this was not proven. A scratch session that saved the repaired, legalized
+database after round 1's repairs and routes it in a fresh session was started when this
+record was written; its result is not in this record.
+
 What was not run
 ----------------
 
-Run g2's repair, finish and full sign-off (DRC, LVS, power, IR drop and the function checks
-on its netlist) had not ended when this record was written, and neither had the own checks
-on its final database. The figures above are the flow's reports and the probe's.
+Run g2's repair stage has not ended, so its finish, full sign-off (DRC, LVS, power, IR
+drop and the function checks on its netlist), the own checks on its final database and the
+kit-update ECO on it were not run. The figures above are the flow's reports and the
+probe's.

@@ -154,6 +154,16 @@ cell area leaves out taps and the macros.
      - 0 router markers, 0 antenna nets
      - 647,775 (global route)
      - ``closure_g2``
+   * - g2c
+     - 1da179d, clean checkout of fee89c3, resumed at 8707b5c from the repair stage
+     - Routed database byte for byte as g2; repair round 1 stopped in its detailed route
+     - -0.626 before the repair's setup repair (functional mode, extracted)
+     - -123.5
+     - 232 hold endpoints repaired
+     - not run
+     - 93,631 router violations after the 2nd pass, not converging
+     - not kept
+     - ``closure_g2``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

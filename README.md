@@ -22,13 +22,16 @@ Run g2 rebuilds the layout with each of those four causes fixed at the stage whe
 arises (`runs/closure_g2.rst`): every SRAM gets its own drivers and its interface registers
 against its pin edges at global placement, the clock tree stage sizes the clock gates,
 splits the slow leaves, drives each SRAM clock pin from beside it and balances the gated
-branches from both sides, and the post-route stage, now named `repair`, repairs hold at ss,
-tt and ff on sign-off's extraction with 0.4 ns of setup kept for the kit update. Run g2 has
-reached the detailed route so far, and its figures below come from the flow's reports and
-from a sign-off probe of the routed database, not from a full sign-off. Its repair stage
-stopped at its detailed route on a pin without an access point (DRT-1231). The stage now
-retries after removing that cell's wires, and in its second start it got past that pin. The repair, finish and full sign-off of run
-g2, and the clean-checkout run that follows, are still to be run.
+branches from both sides, and the post-route stage, now named `repair`, mends the late
+clock branches and slow clock pins that sign-off's extraction shows, then repairs slew,
+capacitance, setup and hold at ss, tt and ff with 0.4 ns of setup kept for the kit update.
+A `make signoff` from a clean checkout reproduced run g2 byte for byte up to the routed
+database in 3 h 7 min. Run g2's figures below come from the flow's reports and from a
+sign-off probe of the routed database, not from a full sign-off. The repair stage has not
+yet ended: each start met DRT-1231 on one pin in its detailed route, and the retry in the
+same session then routed with 93,000 to 120,000 violations per pass and did not converge;
+that run was stopped. The repair's route, finish, full sign-off, the kit-update ECO on the
+signed database and release 1.0 are still to be done.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
 1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
@@ -91,7 +94,7 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/qdm_slice/` |
 | `make cts`, `make grt`, `make route`, `make finish` | back-end stages to `6_final.odb` and its GDS |
 | `make repair` | post-route repair of the routed database (`5_repair.odb`) on sign-off's extraction at ss, tt and ff, between route and finish |
-| `make signoff` | every stage, then `signoff run` in full and every own check (5 h 0 min from an empty `build/` at 8 threads in run f3, on a machine busy with other runs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage, then `signoff run` in full and every own check, then the kit-update ECO with its sign-off and own checks (`make eco-signoff`); the main part took 5 h 0 min from an empty `build/` at 8 threads in run f3, and run g2's clean checkout reached the routed database in 3 h 7 min; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make xcheck`, `make loops`, `make check-floorplan`, `make banned-cells`, `make hold-share`, `make scan-shift` | the project's own checks one at a time |
 | `make pin-orders` | the resampler and FEC pin orders in `doc/`, from the signed database (give `HANDOFF_RUN`, the run's name) |
 | `make views`, `make views-main`, `make views-eco` | hand-off views under `build/views/`: GDS, LEF abstract, Liberty models per corner, netlist, SPEF per corner and a self-contained SDC |
