@@ -320,9 +320,11 @@ its route.
 Reading: the wire length after each pass stays at 4.29 m, that of the whole routed design,
 and most markers are met1 shorts. That fits a second ``detailed_route`` call in one session
 that routes on top of the state left by the failed first call, rather than the edits of the
-repair, but this was not proven. A scratch session that saved the repaired, legalized
-database after round 1's repairs and routes it in a fresh session was started when this
-record was written; its result is not in this record.
+repair, but this was not proven. A scratch session saved the repaired, legalized database
+after round 1's repairs, and a fresh session's ``detailed_route`` on it stopped with the same
+DRT-1231 on ``u_carrier.table_direct[4]/RESET_B``, 5.5 minutes in. So the pin loses its
+access through the repair's edits, not through the session. Which new or resized neighbour
+blocks it was not looked up; that, and a route that needs no retry, come next.
 
 What was not run
 ----------------
