@@ -6,7 +6,7 @@ source $root/flow/lib/reports.tcl
 source $root/flow/lib/extract.tcl
 source $root/flow/lib/clock.tcl
 source $root/flow/lib/clock_repair.tcl
-open_stage 5_route {slow typical fast}
+open_stage $env(REPAIR_FROM) {slow typical fast}
 
 # Read the functional constraints against the built tree, with scan and test left free
 set ::flow_free_test 1
@@ -111,100 +111,57 @@ proc timing_met {} {
   return $met
 }
 
-# Route the changed nets, and route again after removing the wires of every net on a cell whose pin the
-# router finds without an access point
-# In run g2 the router stopped with DRT-1231 on a pin of a net that the repair had not touched.
-proc route_changed {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {tee -variable output [list detailed_route {*}$route_args]} message]} return
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
-    if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} { error "repair: no instance for pin $pin" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "repair: attempt $attempt, wires removed from the nets of [$inst getName]"
-    }
-    global_route -end_incremental
-  }
-  error "repair: pins without access point after four attempts"
+# One round of repair on the extracted wires of the last routed stage, saved for routing in a session of its own
+# flow/qdm_slice/repair.sh runs the rounds: this script for the edits, repair_route.tcl for the route of the
+# changed nets and its antenna rounds, and repair_report.tcl for the stage's database and reports.
+set round $env(REPAIR_ROUND)
+set stage $env(REPAIR_FROM)
+time_extracted $stage
+report_stage_timing repair_${round}_before
+if {$round > 1 && [timing_met]} {
+  write_text $reports/repair_${round}_status.txt met
+  puts "repair: round $round, timing met on $stage"
+  exit
 }
+set before [net_signatures]
+set unchanged [cell_signatures]
+global_route -start_incremental
 
-# Repair in rounds on the extracted wires, each ended by a detailed route of the changed nets
-set stage 5_route
-for {set round 1} {$round <= 2} {incr round} {
-  time_extracted $stage
-  report_stage_timing repair_${round}_before
-  if {$round > 1 && [timing_met]} break
-  set before [net_signatures]
-  set unchanged [cell_signatures]
-  global_route -start_incremental
+# Mend the tree's far branches and slow clock pins on the extracted wires, ahead of timing repair
+# A leaf buffer at 0.69 ns of input slew at ss ends on time; the far ones were at 1.20 ns and more.
+clone_far_clock_drivers {core_clk ahb_hclk} 0.9 0.4
+isolate_slow_clock_pins {core_clk ahb_hclk} 0.22 sky130_fd_sc_hd__clkbuf_8
 
-  # Mend the tree's far branches and slow clock pins on the extracted wires, ahead of timing repair
-  # A leaf buffer at 0.69 ns of input slew at ss ends on time; the far ones were at 1.20 ns and more.
-  clone_far_clock_drivers {core_clk ahb_hclk} 0.9 0.4
-  isolate_slow_clock_pins {core_clk ahb_hclk} 0.22 sky130_fd_sc_hd__clkbuf_8
+# Repair slew and capacitance on the extracted wires, which global route parasitics underestimated
+# The margins leave room for the diodes that the antenna rounds add to rerouted nets; in run g2
+# the route stage's diodes, added after its last slew repair, left 2,382 pins over the slew limit at ss.
+repair_design -slew_margin 20 -cap_margin 15
 
-  # Repair slew and capacitance on the extracted wires, which global route parasitics underestimated
-  # The margins leave room for the diodes that the antenna rounds below add to rerouted nets; in run g2
-  # the route stage's diodes, added after its last slew repair, left 2,382 pins over the slew limit at ss.
-  repair_design -slew_margin 20 -cap_margin 15
+# Repair setup at the slow corner in the functional mode, as sign-off times it
+# With scan_en free, the worst endpoints are scan enables behind hold buffers, which stopped the repair there.
+unset ::flow_free_test
+read_constraints $func_sdc
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-  # Repair setup at the slow corner in the functional mode, as sign-off times it
-  # With scan_en free, the worst endpoints are scan enables behind hold buffers, which stopped the repair there.
-  unset ::flow_free_test
-  read_constraints $func_sdc
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Repair hold at all three corners with scan and test free again, so that the shift paths are repaired too
+set ::flow_free_test 1
+read_constraints $func_sdc
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+patch_hold sky130_fd_sc_hd__clkdlybuf4s25_2 0.6
+legalize_changed $unchanged
+check_placement -verbose
 
-  # Repair hold at all three corners with scan and test free again, so that the shift paths are repaired too
-  set ::flow_free_test 1
-  read_constraints $func_sdc
-  repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-  patch_hold sky130_fd_sc_hd__clkdlybuf4s25_2 0.6
-  legalize_changed $unchanged
-  check_placement -verbose
-
-  # Remove the wires of every net whose pins changed or moved, and route those nets again
-  set rerouted 0
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+# Remove the wires of every net whose pins changed or moved, for the route session to route them again
+set rerouted 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  puts "repair: round $round, $rerouted nets lose their wires"
-  global_route -end_incremental -congestion_report_file $reports/repair_${round}_congestion.rpt
-
-  set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
-  route_changed $route_args
-
-  # Repair the antennas of the rerouted nets
-  for {set antenna_round 1} {$antenna_round <= 2 && [check_antennas]} {incr antenna_round} {
-    puts "repair: round $round, antenna round $antenna_round"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-    route_changed $route_args
-  }
-  if {![design_is_routed -verbose]} { error "repair: some nets are not routed" }
-  global_connect
-  set stage 5_repair_$round
-  save_stage $stage
 }
-check_antennas -report_file $reports/repair_antennas.txt
-check_supplies
-save_stage 5_repair
-
-# Report timing on the final wires
-extract_corners 5_repair
-read_corners 5_repair
-report_stage_timing repair
-
-# Report the functional mode alone, as sign-off times it
-report_functional_timing repair
+puts "repair: round $round, $rerouted nets lose their wires"
+global_route -end_incremental -congestion_report_file $reports/repair_${round}_congestion.rpt
+save_stage 5_repair_${round}_edited
+write_text $reports/repair_${round}_status.txt edited
