@@ -81,23 +81,8 @@ kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)
 # ECO on the frozen database, timed on its own extraction with the updated rules
 ECO_DB := $(ECO_BUILD)/kit_eco.odb
 ECO_ANTENNA_ROUNDS ?= 2
-$(ECO_DB): SHELL := /bin/bash
-$(ECO_DB): .SHELLFLAGS := -o pipefail -ec
-# The edits are saved as kit_eco_edited.odb; each route session that meets a pin without access point notes its
-# cell, and the next starts again from the edited database with that cell's nets unrouted, four at most.
-$(ECO_DB): eco/kit_eco.tcl eco/kit_eco_route.tcl flow/lib/route_access.tcl $(KIT_UPDATE)/kit_update.txt \
-    $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
-	rm -f $(ECO_BUILD)/reports/route_access.txt $(ECO_BUILD)/reports/route_status.txt
-	$(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log
-	grep -qx edited $(ECO_BUILD)/reports/route_status.txt
-	for attempt in 1 2 3 4; do \
-	  echo started > $(ECO_BUILD)/reports/route_status.txt; \
-	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) eco/kit_eco_route.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco_route_$$attempt.log; \
-	  status=$$(cat $(ECO_BUILD)/reports/route_status.txt); \
-	  [[ $$status == routed ]] && exit 0; \
-	  [[ $$status == access ]] || { echo "eco: route ended as '$$status'"; exit 1; }; \
-	done; \
-	echo "eco: not routed after four attempts"; exit 1
+$(ECO_DB): eco/kit_eco.tcl $(KIT_UPDATE)/kit_update.txt $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
+	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log
 $(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_DB)))
 eco: $(call eco_summaries,$(ECO_BUILD)/timing)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt

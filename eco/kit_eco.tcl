@@ -317,11 +317,42 @@ dict for {name pins} [net_signatures] {
 }
 puts "kit_eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# Repair the antennas of the new wires, routing again after each round while the count falls
+set antenna_rounds [expr {[info exists env(ECO_ANTENNA_ROUNDS)] ? $env(ECO_ANTENNA_ROUNDS) : 2}]
+set antenna_nets [check_antennas]
+for {set round 1} {$round <= $antenna_rounds && $antenna_nets} {incr round} {
+  puts "kit_eco: antenna round $round, $antenna_nets nets"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args
+  set previous $antenna_nets
+  set antenna_nets [check_antennas]
+  if {$antenna_nets >= $previous} break
+}
+check_antennas -report_file $reports/antennas.txt
+if {![design_is_routed -verbose]} { error "kit_eco: some nets are not routed" }
+
+# Fill the free sites and connect the supplies
+filler_placement [lmap size {8 4 2 1} {format sky130_fd_sc_hd__fill_%d $size}]
+check_placement -verbose
+global_connect
+check_supplies
+
+# Write the database, DEF and netlist before any extraction, which drops the router's patches
+write_db $eco_build/kit_eco.odb.tmp
+write_def $eco_build/kit_eco.def
+write_verilog $eco_build/kit_eco.v
 write_text $reports/changes.txt [join [list "cells_added $added" "cells_removed $removed" "cells_resized $resized" \
   "cells_moved $moved" "nets_rerouted $rerouted" "banned_swapped $swapped"] \n]
 
-# Save the edited database for the route sessions of eco/kit_eco_route.tcl
-write_db $eco_build/kit_eco_edited.odb.tmp
-file rename -force $eco_build/kit_eco_edited.odb.tmp $eco_build/kit_eco_edited.odb
-write_text $reports/route_status.txt edited
-puts "kit_eco: wrote kit_eco_edited.odb"
+# Stream the GDS from the kit's cell and SRAM layouts
+set kit_gds [list $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram.gds]
+exec $env(PYTHON_EXE) $root/flow/lib/stream_gds.py --design $design --def $eco_build/kit_eco.def \
+  --tech $platform/sky130hd.lyt --lef $tech_lef $cell_lef $sram_lef --gds {*}$kit_gds \
+  --out $eco_build/kit_eco.gds.tmp >@ stdout 2>@ stderr
+file rename -force $eco_build/kit_eco.gds.tmp $eco_build/kit_eco.gds
+file rename -force $eco_build/kit_eco.odb.tmp $eco_build/kit_eco.odb
+puts "kit_eco: wrote kit_eco.odb, .def, .v and .gds"
