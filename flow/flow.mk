@@ -119,7 +119,7 @@ INPUTS_cts := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/clock.tcl $(FLOW_SCRIPTS
 INPUTS_grt := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/grt.tcl constraints/$(FLOW_DESIGN).func.sdc \
   $(FLOW_RESULTS)/4_cts.odb
 INPUTS_route := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(FLOW_RESULTS)/5_1_grt.odb
-INPUTS_repair := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/clock.tcl flow/lib/clock_repair.tcl flow/lib/route_access.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.sh \
+INPUTS_repair := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/clock.tcl flow/lib/clock_repair.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.sh \
   $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl $(FLOW_SCRIPTS)/repair_report.tcl \
   constraints/$(FLOW_DESIGN).func.sdc $(FLOW_VIEWS)/$(SRAM).third.lib $(FLOW_TYPICAL_LIBERTY) \
   $(FLOW_RESULTS)/5_route.odb
