@@ -326,10 +326,79 @@ DRT-1231 on ``u_carrier.table_direct[4]/RESET_B``, 5.5 minutes in. So the pin lo
 access through the repair's edits, not through the session. Which new or resized neighbour
 blocks it was not looked up; that, and a route that needs no retry, come next.
 
+Build on a new machine
+----------------------
+
+The build folder of the runs above was gone with the machine. ``make route`` from an empty
+``build/`` at commit ad1e4a8 rebuilt run g2 in 1 h 45 min at 8 threads: floorplan at 2
+minutes, global placement 19, placement 1, the tree 6, global route 20 and the detailed route
+56 (the file times of the stage databases). The global route summary (567 hold buffers,
+setup -0.015 ns in the functional mode) and the router's passes (61,844, 40,571, 38,534,
+6,537, 1,006, 129, 31, 1, 1, 0, then three antenna rounds to 0) are those of run g2.
+
+Repair stage, third version: sessions of their own
+--------------------------------------------------
+
+The repair stage is now a driver, ``flow/qdm_slice/repair.sh``, that runs each round in
+sessions of its own: ``repair.tcl`` edits the extracted database and saves
+``5_repair_N_edited``, ``repair_route.tcl`` routes it and repairs its antennas into
+``5_repair_N``, and ``repair_report.tcl`` writes ``5_repair`` and its reports. Round 1's
+edits on the rebuilt database were those of the resumed run above, figure for figure: three
+drivers cloned for 25 far buffers (13 on ``clknet_2_1_0_core_clk_gates``, 2 on
+``clknet_2_3_0_core_clk_gates``, 10 on the save clock), one ``clkbuf_8`` for the six
+configuration registers, 444 slew and 17 capacitance misses (393 cells resized, 65 buffers
+in 189 nets), setup from -0.647 ns to +0.213 ns on the repair's own estimate (369 cells
+upsized, 102 pin swaps, 12 clones; the 0.4 ns target was not reached), 232 hold endpoints
+with 231 buffers, 90,626 unchanged cells locked, 1,037 cells legalized (3,332 um in all,
+101.8 um at most) and 2,065 nets without wires.
+
+Three ways of routing that database were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route of ``5_repair_1_edited``
+     - Result
+   * - New session, unchanged nets keep their wires
+     - DRT-1231 on ``u_carrier.table_direct[4]/RESET_B`` 5 minutes in, as in the earlier
+       session's start
+   * - New session, that cell's six nets also unrouted
+     - no DRT-1231; the router read all 564,883 guides, assigned tracks to every net, and its
+       first pass stood at 65,929 violations at 80%; stopped
+   * - New session, every signal wire removed (70,837 nets), routed from the guides
+     - first pass 116,932, then 98,943, 94,731, 62,407; still running when this record was
+       written
+
+The route stage's full route of the same design ends those passes at 61,844, 40,571, 38,534
+and 6,537. So the repaired database routes with 1.6 to 2 times the violations of the routed
+one, whether its other wires are kept or not, and the retry in one session was not the
+cause. Three probes, each a full route of one database to the end of the first pass:
+
+* ``5_route.odb`` with every signal wire removed: 14,361 violations at 30% and 42,684 at 80%,
+  as in the route stage (13,829 and 41,452). Routing a routed database again is not the cause.
+* ``5_repair_1_edited.odb`` after ``global_connect``: 27,251 at 30%, against 27,364 without.
+  The 1,248 supply pins that the repair's new cells leave unconnected until the route are not
+  the cause. (The route stage's 450 antenna diodes leave 1,800 supply pins unconnected in
+  ``5_route.odb`` as well; the finish stage connects them.)
+* ``5_repair_1_edited.odb`` with the route stage's layer adjustments set before the repair's
+  incremental global route: guides and violation counts byte for byte as without them. The
+  setting is kept, since it states what the global route should reserve.
+
+The guides of the 3,215 nets whose guides changed hold fewer segments than in the routed
+database: met1 30,376 against 35,220, met2 13,411 against 22,601, met3 3,184 against 9,239,
+met4 834 against 2,032. Of the first 10,000 shorts of the first pass (the report lists
+10,000 per type), 7,178 involve one of the 3,527 nets that are new or whose guides changed,
+4.6% of all nets, and the densest 200 um bins lie in the centre band at x = 1,200 to 1,600 um,
+y = 1,000 to 1,200 um, where the equalizer stands at the placer's 60% density. The violations
+therefore follow the repair's edits and their nets. Whether the cause is the incremental
+global route's thinner guides for those nets or the added and upsized cells in the dense band
+was not separated; a route of the edited database after a full global route of every net,
+and a round without the upsizing of setup repair, would tell them apart.
+
 What was not run
 ----------------
 
 Run g2's repair stage has not ended, so its finish, full sign-off (DRC, LVS, power, IR
 drop and the function checks on its netlist), the own checks on its final database and the
-kit-update ECO on it were not run. The figures above are the flow's reports and the
-probe's.
+kit-update ECO on it were not run. The figures above are the flow's reports, the router's
+logs and the probe's.

@@ -164,6 +164,16 @@ cell area leaves out taps and the macros.
      - 93,631 router violations after the 2nd pass, not converging
      - not kept
      - ``closure_g2``
+   * - g2d
+     - 1da179d, empty ``build/`` on a new machine at ad1e4a8, repair stage of 6e45bb6
+     - Routed database rebuilt in 1 h 45 min; repair round 1 routed again from its guides with every wire removed
+     - -0.647 before the repair's setup repair, +0.213 after it (functional mode, repair's estimate)
+     - -124.2 before
+     - 232 hold endpoints repaired
+     - 0 (global route)
+     - 116,932, 98,943, 94,731, 62,407 router violations after the first four passes
+     - 648,901 before the repair
+     - ``closure_g2``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

@@ -127,9 +127,8 @@ set before [net_signatures]
 set unchanged [cell_signatures]
 
 # Reserve the same share of each layer as the global route stage
-# Without them, the incremental global route of run g2's first round gave its 3,215 changed nets a third of their
-# met3 guides and 40% of their met4 guides, and the full route of that database ended its first pass's 60% at
-# 54,720 violations, against 28,055 in the route stage.
+# In run g2's first round the incremental global route gave the same guides with and without these settings: its
+# 3,215 changed nets got a third of their met3 guides and 40% of their met4 guides of the routed database either way.
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.15

@@ -26,12 +26,17 @@ branches from both sides, and the post-route stage, now named `repair`, mends th
 clock branches and slow clock pins that sign-off's extraction shows, then repairs slew,
 capacitance, setup and hold at ss, tt and ff with 0.4 ns of setup kept for the kit update.
 A `make signoff` from a clean checkout reproduced run g2 byte for byte up to the routed
-database in 3 h 7 min. Run g2's figures below come from the flow's reports and from a
+database in 3 h 7 min, and `make route` from an empty `build/` on a new machine rebuilt it
+in 1 h 45 min (run g2d). Run g2's figures below come from the flow's reports and from a
 sign-off probe of the routed database, not from a full sign-off. The repair stage has not
-yet ended: each start met DRT-1231 on one pin in its detailed route, and the retry in the
-same session then routed with 93,000 to 120,000 violations per pass and did not converge;
-that run was stopped. The repair's route, finish, full sign-off, the kit-update ECO on the
-signed database and release 1.0 are still to be done.
+yet ended. Its edits (about 1,300 new, resized or moved cells and 2,065 nets) make the
+routed database route with 1.6 to 2 times the router's violations, whether the other
+wires are kept or every wire is routed again: kept, one pin loses its access point
+(DRT-1231); routed again from the guides, the passes fell from 116,932 to 62,407 in four
+passes, against 61,844 to 6,537 in the route stage. The violations follow the repair's
+nets in the equalizer's dense band; what in the edits causes them is not yet separated
+(`runs/closure_g2.rst`). The repair's route, finish, full sign-off, the kit-update ECO on
+the signed database and release 1.0 are still to be done.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
 1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
