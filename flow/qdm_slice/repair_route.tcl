@@ -5,7 +5,7 @@ source $root/flow/lib/openroad.tcl
 set round $env(REPAIR_ROUND)
 open_stage 5_repair_${round}_edited
 
-# Remove every signal wire and route the whole design again on the guides that the incremental global route left
+# Remove every signal wire and route the whole design again
 # The database holds guides for every net. In run g2, a new session's detailed_route on the edited database with
 # the unchanged nets' wires kept read all 564,883 guides, assigned tracks to every net and routed them on top of
 # the kept wires: its first pass passed 65,000 violations at 80% (the full route's first pass ends at 61,844), as
@@ -17,6 +17,17 @@ foreach net [[ord::get_db_block] getNets] {
   incr unrouted
 }
 puts "repair: round $round, $unrouted nets lose their wires"
+
+# Route every net globally again, with the global route stage's settings
+# The incremental global route of the edit session gives the changed nets thinner guides. In run g2 the full route
+# of round 1's edited database on those guides stood at 27,364 violations at 30% of its first pass and 54,720 at 60%;
+# after a full global route (3.6 minutes, no overflow) it stood at 13,415 at 50% and 26,984 at 60%, as the route
+# stage's 13,829 and 28,055.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_iterations 100 -congestion_report_file $reports/repair_${round}_route_congestion.rpt -verbose
 
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_args
