@@ -390,10 +390,19 @@ met4 834 against 2,032. Of the first 10,000 shorts of the first pass (the report
 10,000 per type), 7,178 involve one of the 3,527 nets that are new or whose guides changed,
 4.6% of all nets, and the densest 200 um bins lie in the centre band at x = 1,200 to 1,600 um,
 y = 1,000 to 1,200 um, where the equalizer stands at the placer's 60% density. The violations
-therefore follow the repair's edits and their nets. Whether the cause is the incremental
-global route's thinner guides for those nets or the added and upsized cells in the dense band
-was not separated; a route of the edited database after a full global route of every net,
-and a round without the upsizing of setup repair, would tell them apart.
+therefore follow the repair's edits and their nets. A fourth probe separated the two
+possible causes, the incremental global route's thinner guides for those nets and the added
+and upsized cells in the dense band: ``5_repair_1_edited.odb`` with every signal wire
+removed, a full ``global_route`` with the global route stage's layer shares and 100
+congestion iterations (3.6 minutes, no overflow, 593,415 guides), then the detailed route.
+Its first pass stood at 13,415 violations at 50% and 26,984 at 60%, as the route stage's
+13,829 and 28,055. The cells are not the cause; the incremental guides are. The route
+session of each round now routes every net globally again before its detailed route
+(commit 0663c36).
+
+That session was started on round 1's saved ``5_repair_1_edited.odb``, whose edit script
+has changed since only in a comment, with the stage's input stamp written first, so that
+``make`` takes the stage's result as its own; the edit session was not run again.
 
 What was not run
 ----------------

@@ -33,9 +33,11 @@ yet ended. Its edits (about 1,300 new, resized or moved cells and 2,065 nets) ma
 routed database route with 1.6 to 2 times the router's violations, whether the other
 wires are kept or every wire is routed again: kept, one pin loses its access point
 (DRT-1231); routed again from the guides, the passes fell from 116,932 to 62,407 in four
-passes, against 61,844 to 6,537 in the route stage. The violations follow the repair's
-nets in the equalizer's dense band; what in the edits causes them is not yet separated
-(`runs/closure_g2.rst`). The repair's route, finish, full sign-off, the kit-update ECO on
+passes, against 61,844 to 6,537 in the route stage. The violations followed the repair's
+changed nets, and a probe traced them to the thin guides that the incremental global route
+gave those nets: after a full global route, the repaired database's first pass matched the
+route stage's (`runs/closure_g2.rst`). The repair's route sessions now route every net
+globally again. The repair's route, finish, full sign-off, the kit-update ECO on
 the signed database and release 1.0 are still to be done.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
