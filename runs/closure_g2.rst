@@ -404,6 +404,43 @@ That session was started on round 1's saved ``5_repair_1_edited.odb``, whose edi
 has changed since only in a comment, with the stage's input stamp written first, so that
 ``make`` takes the stage's result as its own; the edit session was not run again.
 
+Round 1 routed again from a full global route
+---------------------------------------------
+
+On the full global route (no overflow), round 1's detailed route took its passes from
+62,843 through 38,547, 36,676, 6,604, 694, 77, 9, 1 and 1 to 0 in 33 minutes, as the
+route stage's. The new wires broke the antenna rule on 595 nets (the route stage had
+repaired antennas on its global route first). Three antenna rounds found 595, 65 and 13
+nets, each route ended its passes at 0, and the stage saved ``5_repair_1``; what the third
+round left is counted by the stage's report, which has not run yet.
+
+Round 2 then timed ``5_repair_1`` on its own extraction, with scan and test free:
+
+.. code-block:: text
+
+   repair_2_before: setup_wns_slow_ns -1.087
+   repair_2_before: setup_tns_slow_ns -119.255
+   repair_2_before: hold_wns_fast_ns -0.112
+   repair_2_before: hold_wns_slow_ns -0.185
+   repair_2_before: hold_wns_typical_ns -0.154
+   repair_2_before: hold_buffers 798
+   repair_2_before: hold_buffer_share_pct 1.36
+
+Round 1 had ended its setup repair at +0.213 ns on its own estimate of the old wires, and
+hold at +0.05 ns. On the new wires the worst setup paths run from ``u_carrier.stage[1]``
+into the tap bank (``taps_flat[886]`` and the rest, 43 to 45 cells deep, nine ``clkbuf_16``
+among them), -1.087 ns at the worst; before round 1 they were not among the worst, which
+were scan-enable paths at -0.460 ns. So routing every net again gives up what the repair
+had bought on the old wires, and a round can leave more than it found. Whether the tap
+bank lost most through its new wires or through the earlier clock of round 1's cloned
+drivers of the gate tree was not looked up. Round 2 was running when this record was
+written.
+
+The repair stage therefore needs a route that keeps the unchanged nets' wires, as an ECO
+does, but gives the changed nets guides as good as a full global route's: a full global
+route in the edit session, whose guides the route session then uses for the changed nets
+only, was not tried.
+
 What was not run
 ----------------
 

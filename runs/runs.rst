@@ -174,6 +174,16 @@ cell area leaves out taps and the macros.
      - 116,932, 98,943, 94,731, 62,407 router violations after the first four passes
      - 648,901 before the repair
      - ``closure_g2``
+   * - g2e
+     - 1da179d, repair stage of 0663c36 on g2d's round 1 edits
+     - Round 1 routed again after a full global route, 0 router violations; round 2 started
+     - -1.087 on the new wires (scan and test free)
+     - -119.3
+     - -0.112 ff, -0.185 ss, -0.154 tt
+     - 0 (global route)
+     - 0 router markers; 13 antenna nets before the third antenna round
+     - 662,522
+     - ``closure_g2``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
