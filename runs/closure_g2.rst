@@ -433,8 +433,17 @@ among them), -1.087 ns at the worst; before round 1 they were not among the wors
 were scan-enable paths at -0.460 ns. So routing every net again gives up what the repair
 had bought on the old wires, and a round can leave more than it found. Whether the tap
 bank lost most through its new wires or through the earlier clock of round 1's cloned
-drivers of the gate tree was not looked up. Round 2 was running when this record was
-written.
+drivers of the gate tree was not looked up. Round 2's edit session then stopped in the
+clone of far clock drivers, after the mean arrivals (5.342 ns over 5,666 registers of
+``core_clk``, 1.852 ns over 106 of ``ahb_hclk``):
+
+.. code-block:: text
+
+   Error: repair.tcl, 140 invalid command name "NULL"
+
+A database object that ``clone_far_clock_drivers`` expects on the tree of ``5_repair_1``,
+which now holds round 1's clones and isolation buffer, is missing there; which one was not
+found before this record was written. The stage has not ended.
 
 The repair stage therefore needs a route that keeps the unchanged nets' wires, as an ECO
 does, but gives the changed nets guides as good as a full global route's: a full global

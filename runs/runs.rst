@@ -176,7 +176,7 @@ cell area leaves out taps and the macros.
      - ``closure_g2``
    * - g2e
      - 1da179d, repair stage of 0663c36 on g2d's round 1 edits
-     - Round 1 routed again after a full global route, 0 router violations; round 2 started
+     - Round 1 routed again after a full global route, 0 router violations; round 2's edits stopped on an error in the clone of far clock drivers
      - -1.087 on the new wires (scan and test free)
      - -119.3
      - -0.112 ff, -0.185 ss, -0.154 tt

@@ -40,7 +40,8 @@ route stage's (`runs/closure_g2.rst`). The repair's route sessions now route eve
 globally again, and round 1 then routed to 0 violations in 33 minutes; but on its new
 wires the next round found setup at -1.087 ns (carrier stage into the tap bank) and hold at
 -0.112 to -0.185 ns, so routing every net again gives up what the repair bought, and the
-stage needs a route that keeps the unchanged wires. The repair's route, finish, full sign-off, the kit-update ECO on
+stage needs a route that keeps the unchanged wires. Round 2's edits then stopped on an
+error in the clone of far clock drivers on round 1's tree. The repair's route, finish, full sign-off, the kit-update ECO on
 the signed database and release 1.0 are still to be done.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
