@@ -441,9 +441,10 @@ clone of far clock drivers, after the mean arrivals (5.342 ns over 5,666 registe
 
    Error: repair.tcl, 140 invalid command name "NULL"
 
-A database object that ``clone_far_clock_drivers`` expects on the tree of ``5_repair_1``,
-which now holds round 1's clones and isolation buffer, is missing there; which one was not
-found before this record was written. The stage has not ended.
+A session of its own on ``5_repair_1`` with the same call under ``catch`` showed the cause:
+``odb::dbInst_create`` returned NULL for ``clock_far_1``, a name that round 1's clone
+already held. The clone now takes the first free name and stops with a message if it cannot
+create the cell (commit after 0a5e94e). The stage has not ended.
 
 The repair stage therefore needs a route that keeps the unchanged nets' wires, as an ECO
 does, but gives the changed nets guides as good as a full global route's: a full global

@@ -91,9 +91,15 @@ proc clone_far_clock_drivers {clocks limit lateness} {
     }
     if {[llength $slow] < 2} continue
     set input [[$driver findITerm A] getNet]
-    set clone [odb::dbInst_create $block [$driver getMaster] clock_far_[incr cloned]]
+    # Names that an earlier round took are skipped: in run g2, round 2 met round 1's clock_far_1 and
+    # dbInst_create returned NULL
+    incr cloned
+    set index 0
+    while {[$block findInst clock_far_[incr index]] ne "NULL" || [$block findNet clock_far_net_$index] ne "NULL"} {}
+    set clone [odb::dbInst_create $block [$driver getMaster] clock_far_$index]
+    if {$clone eq "NULL"} { error "clock: cannot create clock_far_$index" }
     [$clone findITerm A] connect $input
-    set clone_net [odb::dbNet_create $block clock_far_net_$cloned]
+    set clone_net [odb::dbNet_create $block clock_far_net_$index]
     $clone_net setSigType CLOCK
     [$clone findITerm X] connect $clone_net
     foreach iterm $slow {
