@@ -444,7 +444,7 @@ clone of far clock drivers, after the mean arrivals (5.342 ns over 5,666 registe
 A session of its own on ``5_repair_1`` with the same call under ``catch`` showed the cause:
 ``odb::dbInst_create`` returned NULL for ``clock_far_1``, a name that round 1's clone
 already held. The clone now takes the first free name and stops with a message if it cannot
-create the cell (commit after 0a5e94e). The stage has not ended.
+create the cell (commit 8a1b7a4). The stage has not ended.
 
 The repair stage therefore needs a route that keeps the unchanged nets' wires, as an ECO
 does, but gives the changed nets guides as good as a full global route's: a full global
