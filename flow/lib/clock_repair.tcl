@@ -66,14 +66,20 @@ proc registers_below {net} {
 # their centre, fed from the driver's own input, so that the long wire carries one load in place of many
 # Slow buffers whose registers end on time are left alone: in a first version, cloning those of the gate tree
 # as well moved the tap bank's arrivals, and hold repair then added 520 buffers on scan links.
-proc clone_far_clock_drivers {clocks limit lateness} {
+# Only the registers named in judged count, both for the mean and for lateness: sign-off holds registers on port
+# paths to the mean of their own arrivals, and the tap bank's late gate tree was what met its setup. In run
+# g2's round 1, judging every register cloned the driver of 13 tap-bank gates, whose registers then took the
+# clock 0.76 ns earlier at ss, and the carrier stage decode into the tap bank missed setup by 1.087 ns.
+proc clone_far_clock_drivers {clocks limit lateness judged} {
   set block [ord::get_db_block]
   set cloned 0
   set moved 0
+  foreach name $judged { set is_judged($name) 1 }
   foreach clock $clocks {
-    set registers [registers_below [[$block findBTerm $clock] getNet]]
+    set registers [judged_registers [registers_below [[$block findBTerm $clock] getNet]] is_judged]
+    if {![llength $registers]} { error "clock: no judged register on $clock" }
     set mean($clock) [mean_arrival $registers]
-    puts [format "clock: %s mean arrival %.3f ns over %d registers" $clock $mean($clock) [llength $registers]]
+    puts [format "clock: %s mean arrival %.3f ns over %d judged registers" $clock $mean($clock) [llength $registers]]
   }
   foreach clock $clocks {
    foreach net [clock_tree_nets [list $clock]] {
@@ -84,7 +90,7 @@ proc clone_far_clock_drivers {clocks limit lateness} {
       if {![$iterm isInputSignal] || [clock_cell_kind [$iterm getInst]] ne "buffer"} continue
       if {[get_property [sta_pin $iterm] slew_max] <= $limit} continue
       set output [lindex [lmap term [[$iterm getInst] getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-      set below [registers_below [$output getNet]]
+      set below [judged_registers [registers_below [$output getNet]] is_judged]
       if {![llength $below]} continue
       set latest [tcl::mathfunc::max {*}[lmap register $below {clock_arrival $register}]]
       if {$latest - $mean($clock) > $lateness} { lappend slow $iterm }
@@ -114,6 +120,79 @@ proc clone_far_clock_drivers {clocks limit lateness} {
   }
   puts "clock: $cloned clock buffers cloned for $moved far buffers"
   return $cloned
+}
+
+# The clock pins among iterms whose cell is named in the array judged_var
+proc judged_registers {iterms judged_var} {
+  upvar 1 $judged_var judged
+  return [lmap iterm $iterms {expr {[info exists judged([[$iterm getInst] getName])] ? $iterm : [continue]}}]
+}
+
+# Registers on port paths: those that an input other than a clock or the named controls reaches at a data pin
+# through logic, and those from which logic reaches an output
+# The netlist is walked in the database (OpenROAD's timer has no all_fanin or all_fanout); macros and clock
+# gates end a walk.
+proc is_register {inst} {
+  return [regexp {__(sdf|df|edf|sedf|dlx|dlr)} [[$inst getMaster] getName]]
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {__(sdf|df|edf|sedf|dlx|dlr|dlclkp|sdlclkp)} [$master getName]]}]
+}
+
+proc port_registers {controls} {
+  set block [ord::get_db_block]
+  set found {}
+  # Forward from the data inputs
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $controls || [$bterm getSigType] eq "CLOCK"} continue
+    if {[$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] in {D SCD DE}} { dict set found [$inst getName] 1 }
+      } elseif {[is_logic $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  # Backward from the outputs
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] 1
+      } elseif {[is_logic $inst]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+        }
+      }
+    }
+  }
+  puts "clock: [dict size $found] registers on port paths"
+  return [dict keys $found]
 }
 
 # Give the registers whose clock pin's slew exceeds the limit a buffer for each group within 60 um,

@@ -73,9 +73,19 @@ proc legalize_changed {unchanged} {
 
 # Extract a saved stage in a session of its own and time the wires as sign-off extracts them
 # Extraction rewrites the router's patches, so this session never extracts a database that it routes again.
+# SPEF files newer than the database are read as they stand.
 proc time_extracted {stage} {
-  global root
-  exec env EXTRACT_STAGE=$stage openroad -no_init -no_splash -exit $root/flow/qdm_slice/extract.tcl >@ stdout 2>@ stderr
+  global root results flow_corners
+  set fresh 1
+  foreach corner $flow_corners {
+    set spef $results/${stage}_$corner.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $results/$stage.odb]} { set fresh 0 }
+  }
+  if {$fresh} {
+    puts "repair: reading the SPEF of $stage, newer than its database"
+  } else {
+    exec env EXTRACT_STAGE=$stage openroad -no_init -no_splash -exit $root/flow/qdm_slice/extract.tcl >@ stdout 2>@ stderr
+  }
   read_corners $stage
 }
 
@@ -111,9 +121,12 @@ proc timing_met {} {
   return $met
 }
 
-# One round of repair on the extracted wires of the last routed stage, saved for routing in a session of its own
-# flow/qdm_slice/repair.sh runs the rounds: this script for the edits, repair_route.tcl for the route of the
-# changed nets and its antenna rounds, and repair_report.tcl for the stage's database and reports.
+# One round of repair on the extracted wires of the last routed stage, routed in the same session
+# flow/qdm_slice/repair.sh runs the rounds, and repair_report.tcl writes the stage's database and reports.
+# The route stays in this session, as in the kit-update ECO: in run g2, a new session's detailed_route on the
+# saved edited database read the guides of every net and routed them all again over the kept wires (65,000
+# violations at 80% of its first pass), and a full route gave up 1.1 ns of the setup that the repair had bought.
+source $root/flow/qdm_slice/repair_route.tcl
 set round $env(REPAIR_ROUND)
 set stage $env(REPAIR_FROM)
 time_extracted $stage
@@ -137,7 +150,8 @@ global_route -start_incremental
 
 # Mend the tree's far branches and slow clock pins on the extracted wires, ahead of timing repair
 # A leaf buffer at 0.69 ns of input slew at ss ends on time; the far ones were at 1.20 ns and more.
-clone_far_clock_drivers {core_clk ahb_hclk} 0.9 0.4
+# Lateness is judged on the registers of port paths only, as sign-off judges it.
+clone_far_clock_drivers {core_clk ahb_hclk} 0.9 0.4 [port_registers {scan_en test_mode}]
 isolate_slow_clock_pins {core_clk ahb_hclk} 0.22 sky130_fd_sc_hd__clkbuf_8
 
 # Repair slew and capacitance on the extracted wires, which global route parasitics underestimated
@@ -170,6 +184,31 @@ dict for {name pins} [net_signatures] {
   }
 }
 puts "repair: round $round, $rerouted nets lose their wires"
+
+# Remove also the wires of the nets on cells whose pins an earlier attempt of this round found without access
+# point (DRT-1231)
+set access $reports/repair_${round}_access.txt
+unroute_cell_nets [access_cells $access]
 global_route -end_incremental -congestion_report_file $reports/repair_${round}_congestion.rpt
 save_stage 5_repair_${round}_edited
-write_text $reports/repair_${round}_status.txt edited
+
+# Route the changed nets, then repair the antennas of the new wires and route again
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
+if {![route_or_note_access $route_args $access]} {
+  write_text $reports/repair_${round}_status.txt access
+  puts "repair: round $round, pins without access point, the round starts again"
+  exit
+}
+for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
+  puts "repair: round $round, antenna round $antenna_round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  if {![route_or_note_access $route_args $access]} {
+    write_text $reports/repair_${round}_status.txt access
+    puts "repair: round $round, pins without access point, the round starts again"
+    exit
+  }
+}
+if {![design_is_routed -verbose]} { error "repair: some nets are not routed" }
+global_connect
+save_stage 5_repair_$round
+write_text $reports/repair_${round}_status.txt routed
