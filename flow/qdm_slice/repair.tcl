@@ -199,9 +199,21 @@ if {![route_or_note_access $route_args $access]} {
   puts "repair: round $round, pins without access point, the round starts again"
   exit
 }
+# The nets that get diodes lose their wires and get guides from an incremental global route.
 for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
   puts "repair: round $round, antenna round $antenna_round"
+  set before_antennas [net_signatures]
+  global_route -start_incremental
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  set changed 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before_antennas $name] && [dict get $before_antennas $name] eq $pins} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr changed
+  }
+  puts "repair: round $round, antenna round $antenna_round changed $changed nets"
+  global_route -end_incremental
   if {![route_or_note_access $route_args $access]} {
     write_text $reports/repair_${round}_status.txt access
     puts "repair: round $round, pins without access point, the round starts again"

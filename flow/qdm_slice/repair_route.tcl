@@ -7,6 +7,27 @@
 # flow/qdm_slice/repair.sh starts the round again: its edits repeat exactly, and the wires of every net on
 # those cells are removed as well.
 
+# Drop the guides of every net that keeps its wire, so that the router routes only the nets without one
+# The database holds the global route stage's guides for every net, and detailed_route routes each net that has
+# guides. In run g2's repair, with every guide kept, a round that had changed 1,177 nets gave the router 573,815
+# guides: its first pass ended at 49,707 violations, its fifth at 16,534 (the route stage's at 694), and it was
+# stopped.
+proc drop_routed_guides {} {
+  set dropped 0
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr dropped
+    } elseif {[llength [$net getGuides]]} {
+      incr kept
+    }
+  }
+  puts "repair: guides dropped on $dropped routed nets, kept on $kept nets to route"
+  if {!$kept} { error "repair: no net left to route" }
+}
+
 # Cells whose nets lose their wires before routing, one name a line, from earlier attempts
 proc access_cells {path} {
   if {![file exists $path]} { return {} }
@@ -36,6 +57,7 @@ proc unroute_cell_nets {names} {
 # Route; on DRT-1231 add the cells of the pins without access point to the list and return 0, else return 1
 # Any other router error stops the session, as does a pin that had no access point with its nets unrouted.
 proc route_or_note_access {route_args path} {
+  drop_routed_guides
   if {![catch {tee -variable output [list detailed_route {*}$route_args]} message]} { return 1 }
   set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
   if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
