@@ -1,10 +1,9 @@
 #!/usr/bin/env bash
 # qdm_slice repair stage: rounds of repair on the extracted wires of the routed database
 #
-# Each round (repair.tcl) repairs the last routed stage on its extracted wires, routes the changed nets in
-# the same session and saves 5_repair_N. A round whose route meets a pin without access point (DRT-1231) notes
-# the cell and starts again, up to four attempts. A second round runs only where the first leaves setup, hold,
-# slew or capacitance unmet. repair_report.tcl then writes 5_repair and the stage's reports.
+# Each round is an editing session (repair.tcl) that saves 5_repair_N_edited, then a route session
+# (repair_route.tcl) that routes it again from its guides and saves 5_repair_N.
+# A second round runs only where the first leaves setup, hold, slew or capacitance unmet.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 reports=$here/../../build/qdm_slice/reports
@@ -12,16 +11,15 @@ openroad_run() { openroad -no_init -no_splash -exit "$@"; }
 
 from=5_route
 for round in 1 2; do
-  rm -f "$reports/repair_${round}_access.txt"
-  for attempt in 1 2 3 4; do
-    echo started > "$reports/repair_${round}_status.txt"
-    REPAIR_ROUND=$round REPAIR_FROM=$from openroad_run "$here/repair.tcl"
-    status=$(cat "$reports/repair_${round}_status.txt")
-    [[ $status == access ]] || break
-    echo "repair: round $round, attempt $attempt met pins without access point"
-  done
+  echo started > "$reports/repair_${round}_status.txt"
+  REPAIR_ROUND=$round REPAIR_FROM=$from openroad_run "$here/repair.tcl"
+  status=$(cat "$reports/repair_${round}_status.txt")
   [[ $status == met ]] && break
-  [[ $status == routed ]] || { echo "repair: round $round ended as '$status'"; exit 1; }
+  [[ $status == edited ]] || { echo "repair: round $round ended as '$status'"; exit 1; }
+  echo started > "$reports/repair_${round}_status.txt"
+  REPAIR_ROUND=$round openroad_run "$here/repair_route.tcl"
+  status=$(cat "$reports/repair_${round}_status.txt")
+  [[ $status == routed ]] || { echo "repair: route of round $round ended as '$status'"; exit 1; }
   from=5_repair_$round
 done
 REPAIR_FROM=$from openroad_run "$here/repair_report.tcl"

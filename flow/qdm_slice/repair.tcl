@@ -121,12 +121,9 @@ proc timing_met {} {
   return $met
 }
 
-# One round of repair on the extracted wires of the last routed stage, routed in the same session
-# flow/qdm_slice/repair.sh runs the rounds, and repair_report.tcl writes the stage's database and reports.
-# The route stays in this session, as in the kit-update ECO: in run g2, a new session's detailed_route on the
-# saved edited database read the guides of every net and routed them all again over the kept wires (65,000
-# violations at 80% of its first pass), and a full route gave up 1.1 ns of the setup that the repair had bought.
-source $root/flow/qdm_slice/repair_route.tcl
+# One round of repair on the extracted wires of the last routed stage, saved for routing in a session of its own
+# flow/qdm_slice/repair.sh runs the rounds: this script for the edits, repair_route.tcl for the route and its
+# antenna rounds, and repair_report.tcl for the stage's database and reports.
 set round $env(REPAIR_ROUND)
 set stage $env(REPAIR_FROM)
 time_extracted $stage
@@ -185,42 +182,6 @@ dict for {name pins} [net_signatures] {
 }
 puts "repair: round $round, $rerouted nets lose their wires"
 
-# Remove also the wires of the nets on cells whose pins an earlier attempt of this round found without access
-# point (DRT-1231)
-set access $reports/repair_${round}_access.txt
-unroute_cell_nets [access_cells $access]
 global_route -end_incremental -congestion_report_file $reports/repair_${round}_congestion.rpt
 save_stage 5_repair_${round}_edited
-
-# Route the changed nets, then repair the antennas of the new wires and route again
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
-if {![route_or_note_access $route_args $access]} {
-  write_text $reports/repair_${round}_status.txt access
-  puts "repair: round $round, pins without access point, the round starts again"
-  exit
-}
-# The nets that get diodes lose their wires and get guides from an incremental global route.
-for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
-  puts "repair: round $round, antenna round $antenna_round"
-  set before_antennas [net_signatures]
-  global_route -start_incremental
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  set changed 0
-  dict for {name pins} [net_signatures] {
-    if {[dict exists $before_antennas $name] && [dict get $before_antennas $name] eq $pins} continue
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr changed
-  }
-  puts "repair: round $round, antenna round $antenna_round changed $changed nets"
-  global_route -end_incremental
-  if {![route_or_note_access $route_args $access]} {
-    write_text $reports/repair_${round}_status.txt access
-    puts "repair: round $round, pins without access point, the round starts again"
-    exit
-  }
-}
-if {![design_is_routed -verbose]} { error "repair: some nets are not routed" }
-global_connect
-save_stage 5_repair_$round
-write_text $reports/repair_${round}_status.txt routed
+write_text $reports/repair_${round}_status.txt edited

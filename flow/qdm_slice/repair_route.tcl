@@ -1,73 +1,56 @@
-# qdm_slice repair: routing of a round's changed nets, restarted when a pin has no access point
-#
-# The router can stop with DRT-1231 (a pin without access point) on a net that the edits did not touch. In
-# run g2's repair stage, routing again in the same session after removing that net's wires gave 93,000 to
-# 120,000 violations per pass and did not converge, and a new session on the saved edited database routed
-# every net again. So the session that meets DRT-1231 writes the cells of the pins down and stops, and
-# flow/qdm_slice/repair.sh starts the round again: its edits repeat exactly, and the wires of every net on
-# those cells are removed as well.
+# qdm_slice repair: route one repair round's edited database again, then repair its antennas
 
-# Drop the guides of every net that keeps its wire, so that the router routes only the nets without one
-# The database holds the global route stage's guides for every net, and detailed_route routes each net that has
-# guides. In run g2's repair, with every guide kept, a round that had changed 1,177 nets gave the router 573,815
-# guides: its first pass ended at 49,707 violations, its fifth at 16,534 (the route stage's at 694), and it was
-# stopped.
-proc drop_routed_guides {} {
-  set dropped 0
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr dropped
-    } elseif {[llength [$net getGuides]]} {
-      incr kept
-    }
-  }
-  puts "repair: guides dropped on $dropped routed nets, kept on $kept nets to route"
-  if {!$kept} { error "repair: no net left to route" }
-}
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/openroad.tcl
+set round $env(REPAIR_ROUND)
+open_stage 5_repair_${round}_edited
 
-# Cells whose nets lose their wires before routing, one name a line, from earlier attempts
-proc access_cells {path} {
-  if {![file exists $path]} { return {} }
-  return [read_lines $path]
+# Remove every signal wire and route the whole design again
+# Keeping the unchanged nets' wires did not serve. With the route stage's guides kept on them, the router routed
+# every net again over its wire (round 1 of run g2, 1,177 changed nets: 49,707 violations after the first pass,
+# 16,534 after the fifth, where the route stage had 694); with those guides dropped, it routed only the 2,289
+# unrouted nets but could not move the kept wires that new and resized cells now overlap (38,112 violations at 80%
+# of the first pass). Both were stopped. The setup that round 1 lost on a full route in run g2 (-1.087 ns, carrier
+# stage into the tap bank) came from its clone of a gate-tree driver, which took the tap bank's clock 0.76 ns
+# earlier, not from the new wires.
+# The database holds guides for every net. In run g2, a new session's detailed_route on the edited database with
+# the unchanged nets' wires kept read all 564,883 guides, assigned tracks to every net and routed them on top of
+# the kept wires: its first pass passed 65,000 violations at 80% (the full route's first pass ends at 61,844), as
+# in every earlier start. The pin without access point (DRT-1231) came only with the kept wires.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
+puts "repair: round $round, $unrouted nets lose their wires"
 
-# Remove the wires of every signal net on the given cells (inside an incremental global route)
-proc unroute_cell_nets {names} {
-  if {![llength $names]} return
-  set block [ord::get_db_block]
-  set count 0
-  foreach name $names {
-    # The router prints names with escaped brackets, as the database may or may not hold them
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "repair: no cell $name" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "repair: $count nets of [llength $names] cells without access point lose their wires"
-}
+# Route every net globally again, with the global route stage's settings
+# The incremental global route of the edit session gives the changed nets thinner guides. In run g2 the full route
+# of round 1's edited database on those guides stood at 27,364 violations at 30% of its first pass and 54,720 at 60%;
+# after a full global route (3.6 minutes, no overflow) it stood at 13,415 at 50% and 26,984 at 60%, as the route
+# stage's 13,829 and 28,055.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_iterations 100 -congestion_report_file $reports/repair_${round}_route_congestion.rpt -verbose
 
-# Route; on DRT-1231 add the cells of the pins without access point to the list and return 0, else return 1
-# Any other router error stops the session, as does a pin that had no access point with its nets unrouted.
-proc route_or_note_access {route_args path} {
-  drop_routed_guides
-  if {![catch {tee -variable output [list detailed_route {*}$route_args]} message]} { return 1 }
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
-  if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
-  set names [access_cells $path]
-  foreach {line pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    if {$name in $names} { error "repair: $pin has no access point with its nets unrouted" }
-    lappend names $name
-    puts "repair: $pin has no access point"
-  }
-  write_text $path [join [lsort -unique $names] \n]
-  return 0
+# Repair antennas on the global route first, as the global route stage does
+# In run g2's first round without this, the detailed route's wires broke the antenna rule on 595 nets, and each
+# antenna round after it cost another detailed route.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+# Repair the antennas of the new wires, routing again after each round in this session
+for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
+  puts "repair: round $round, antenna round $antenna_round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args
 }
+if {![design_is_routed -verbose]} { error "repair: some nets are not routed" }
+global_connect
+save_stage 5_repair_$round
+write_text $reports/repair_${round}_status.txt routed
