@@ -451,6 +451,130 @@ does, but gives the changed nets guides as good as a full global route's: a full
 route in the edit session, whose guides the route session then uses for the changed nets
 only, was not tried.
 
+Repair stage, fourth version: the tap bank keeps its clock
+-----------------------------------------------------------
+
+Run g2f reads what cost round 1 its setup in run g2e. The same path, timed on each
+database's own extraction at ss in a session of its own (``report_checks -format
+full_clock_expanded`` to ``taps_flat[886]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point on the capture clock
+     - ``5_route``
+     - ``5_repair_1`` of g2e
+   * - Gate-tree driver of the tap bank's gates
+     - ``clkbuf_2_1_0_core_clk_gates``, 41 loads, 1.057 ns slew, 15.278 ns
+     - ``clock_far_2`` (clone), 13 loads, 0.134 ns slew, 15.050 ns
+   * - Tap register's clock pin
+     - 17.722 ns
+     - 16.960 ns
+   * - Slack
+     - +1.082 ns (from ``stage[5]``)
+     - -1.087 ns (from ``stage[1]``)
+
+The clone of far clock drivers had judged every register against the mean of all 5,666
+``core_clk`` registers, found the tap bank's registers late, and moved 13 of its gate
+buffers onto a clone: their registers took the clock 0.76 ns earlier, and the carrier
+stage decode into the tap bank, which had met setup through the tap bank's late clock, lost
+it. The full route itself was not the cause. The clone now judges only the registers on
+port paths (found by walking the netlist from the data inputs and back from the outputs: 85
+of ``core_clk``, as sign-off counts, and 90 of ``ahb_hclk``) against their own mean,
+since that is what sign-off's port-skew item measures (commit 60fd847). On ``5_route`` it
+then clones one driver, the save clock's, for its five far leaf buffers.
+
+Two ways of keeping the unchanged nets' wires were tried with these edits and stopped:
+
+- the route in the edit session, as the kit-update ECO routes: the database holds the
+  route stage's guides for all 573,815 segments, and the router routed every net again
+  over its wire. Its passes ended at 49,707, 27,943, 24,965, 19,026 and 16,534
+  violations (the route stage's fifth at 694). Stopped after 35 minutes.
+- the same with the guides dropped on every net that keeps its wire (commit 40ad1e6):
+  the router then routed only the 2,289 unrouted nets, but stood at 38,112 violations at
+  80% of its first pass, since it cannot move kept wires that the new and resized cells now
+  overlap. Stopped.
+
+Each start also met DRT-1231 on ``u_carrier.table_direct[4]$_DFF_PN0_/RESET_B`` first, and
+its second attempt, with that cell's six nets unrouted, passed it. The route session of the
+fourth version therefore routes every net again after a full global route, as in g2e, and
+now repairs antennas on that global route first, as the global route stage does
+(``repair_antennas -iterations 5 -ratio_margin 30``).
+
+Run g2g is ``make repair`` at commit 27096ce on g2d's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Round 1
+     - Round 2
+   * - Start (own extraction; setup with scan and test free)
+     - setup -0.460 ns (scan enables), hold +0.008 ff, +0.118 ss, +0.009 tt
+     - setup -0.801 ns (scan enables), hold -0.013 ff, +0.048 ss, +0.004 tt
+   * - Clock edits
+     - one clone for the save clock's 5 far buffers; a ``clkbuf_8`` for 6 configuration registers
+     - none
+   * - ``repair_design``
+     - 444 slew, 17 capacitance misses; 393 resized, 65 buffers in 189 nets
+     - 199 slew, 70 capacitance misses; 153 resized, 456 buffers in 201 nets
+   * - Setup repair, functional mode, 0.4 ns margin (repair's estimate)
+     - +0.012 to +0.405 ns; 30 resized, 7 pin swaps, 1 clone
+     - -0.184 to +0.331 ns; 77 resized, 27 pin swaps, 3 clones
+   * - Hold repair at ss, tt and ff
+     - 48 endpoints, 47 buffers
+     - 20 endpoints, 20 buffers
+   * - Legalization
+     - 90,899 cells locked, 1,758.8 um moved in all, at most 101.8 um
+     - 98,330 cells locked
+   * - Nets changed
+     - 1,177
+     - 690
+   * - Antenna repair on the global route
+     - 6,910 diodes in five iterations
+     - 3,548 diodes in five iterations
+   * - Detailed route
+     - 64,832, 39,194, 37,776, 6,381, 834, 75, 27, 18, 18, 0 violations
+     - 63,216, 39,703, 37,857, 6,773, 1,071, 193, 15, 12, 12, 0 violations
+   * - Antenna rounds after it
+     - 80 nets (185 diodes), 6 (21), 1 (2); each route ended at 0
+     - 57 nets (158 diodes), 4 (12), 0; each route ended at 0
+
+The stage's report then extracted ``5_repair`` and timed it (``reports/repair_func_summary.txt``
+for the functional mode, ``repair_summary.txt`` with scan and test free):
+
+.. code-block:: text
+
+   repair_func: setup_wns_slow_ns -0.490
+   repair_func: setup_tns_slow_ns -2.708
+   repair_func: hold_wns_fast_ns -0.047
+   repair_func: hold_wns_slow_ns -0.051
+   repair_func: hold_wns_typical_ns -0.044
+   repair_func: cell_area_um2 681482
+   repair_func: hold_buffer_share_pct 1.05
+   repair: hold_wns_slow_ns -0.239        (shift paths, scan free)
+
+The worst setup paths run from ``u_equalizer.step_half[2]`` into lane 0's sums (-0.490 ns,
+45 cells) and from ``u_carrier.stage[1]`` into the tap bank (-0.341 ns). The electrical report
+at ss lists 1,031 pins over a limit; 792 of them are antenna diode pins, the worst a net of
+``_108550_/A`` with a dozen diodes at 3.30 ns against 1.5 ns.
+
+So the fourth version routes and converges (each full detailed route about 35 minutes, 0
+violations), but it does not close: each round repairs on estimated wires for the changed
+nets and the re-route moves every net, so round 1's estimated +0.405 ns came back at about
+-0.18 ns, and round 2's +0.331 ns at -0.490 ns, while the routed database it started from
+met setup and hold at sign-off (+0.010 and +0.008 ns, the probe above). The antenna repair
+on each new global route added 6,910 and 3,548 diodes on top of the route stage's, after
+the last slew repair, and the diode pins are most of the slew misses, as they were on the
+routed database. Two causes stand out for the next change, neither tried:
+
+- slew is repaired before the antenna repair that loads the long nets with diodes, in the
+  global route stage and in each repair round; a ``repair_design`` after the diodes (and
+  fewer diodes, from a smaller ratio margin than 30) would meet it where it arises;
+- the repair stage spends what the route stage already had: on ``5_route`` sign-off's probe
+  passed slack, hold and antennas, and only electrical (diodes) and two marginal clock items
+  failed, which the global route and clock tree stages can mend before the detailed route.
+
 What was not run
 ----------------
 

@@ -184,6 +184,26 @@ cell area leaves out taps and the macros.
      - 0 router markers; 13 antenna nets before the third antenna round
      - 662,522
      - ``closure_g2``
+   * - g2f
+     - 1da179d, repair stage of 60fd847 and 40ad1e6 on g2d's routed database
+     - Clone judged on port-path registers; round 1 routed with the unchanged wires kept, first with every guide, then with guides only on unrouted nets; both stopped
+     - +0.012 before, +0.405 after the setup repair (functional mode, repair's estimate)
+     - -120.5 before
+     - 48 hold endpoints repaired
+     - not run
+     - 16,534 router violations after the fifth pass; 38,112 at 80% of the first
+     - not kept
+     - ``closure_g2``
+   * - g2g
+     - 1da179d, repair stage of 27096ce on g2d's routed database
+     - Two repair rounds, each routed again after a full global route with antenna repair on it
+     - -0.490 (functional mode, repair report on its own extraction)
+     - -2.708
+     - -0.047 ff, -0.051 ss, -0.044 tt (functional mode)
+     - 0 (global route)
+     - 0 router markers, 0 antenna nets after each round; 1,031 slew and capacitance pins over at ss, 792 of them diode pins
+     - 681,482
+     - ``closure_g2``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
