@@ -82,7 +82,14 @@ kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)
 ECO_DB := $(ECO_BUILD)/kit_eco.odb
 ECO_ANTENNA_ROUNDS ?= 2
 $(ECO_DB): eco/kit_eco.tcl $(KIT_UPDATE)/kit_update.txt $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
-	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log
+	rm -f $(ECO_BUILD)/reports/access.txt
+	for attempt in 1 2 3 4; do \
+	  rm -f $(ECO_BUILD)/reports/status.txt; \
+	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log; \
+	  test "$${PIPESTATUS[0]}" = 0 || exit 1; \
+	  grep -qx access $(ECO_BUILD)/reports/status.txt 2>/dev/null || exit 0; \
+	  echo "eco: attempt $$attempt met pins without access point, starting again"; \
+	done; exit 1
 $(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_DB)))
 eco: $(call eco_summaries,$(ECO_BUILD)/timing)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt

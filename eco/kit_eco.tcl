@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow qdm_slice setup.tcl]
 source $root/flow/lib/openroad.tcl
+source $root/flow/lib/route_access.tcl
 set eco_build $build/qdm_slice_eco
 set kit_update $build/kit_update
 set reports $eco_build/reports
@@ -265,6 +266,10 @@ set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $frozen $name] || [lindex [dict get $frozen $name] 0] ne [[$inst getMaster] getName]} continue
+  # Tie cells stay free for their placement padding: in the ECO on run g2g's database, five SRAM tie cells
+  # that the repair stage had legalized with every cell free failed the padding check against locked neighbours
+  # (DPL-0033).
+  if {[[$inst getMaster] getName] eq $tie_cell} continue
   $inst setPlacementStatus LOCKED
   incr locked
 }
@@ -316,9 +321,20 @@ dict for {name pins} [net_signatures] {
   incr rerouted
 }
 puts "kit_eco: $rerouted nets to route again"
+
+# Remove also the wires of the nets on cells whose pins an earlier attempt found without access point
+# (DRT-1231); eco/eco.mk starts the ECO again after such an attempt, and its edits repeat exactly.
+set access $reports/access.txt
+unroute_cell_nets [access_cells $access]
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
-detailed_route {*}$route_args
+proc route_eco {route_args access} {
+  if {[route_or_note_access $route_args $access]} return
+  write_text $::reports/status.txt access
+  puts "kit_eco: pins without access point, the ECO starts again"
+  exit
+}
+route_eco $route_args $access
 
 # Repair the antennas of the new wires, routing again after each round while the count falls
 set antenna_rounds [expr {[info exists env(ECO_ANTENNA_ROUNDS)] ? $env(ECO_ANTENNA_ROUNDS) : 2}]
@@ -326,7 +342,7 @@ set antenna_nets [check_antennas]
 for {set round 1} {$round <= $antenna_rounds && $antenna_nets} {incr round} {
   puts "kit_eco: antenna round $round, $antenna_nets nets"
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_args
+  route_eco $route_args $access
   set previous $antenna_nets
   set antenna_nets [check_antennas]
   if {$antenna_nets >= $previous} break
