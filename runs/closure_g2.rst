@@ -575,10 +575,90 @@ routed database. Two causes stand out for the next change, neither tried:
   passed slack, hold and antennas, and only electrical (diodes) and two marginal clock items
   failed, which the global route and clock tree stages can mend before the detailed route.
 
+Full sign-off of run g2g
+------------------------
+
+``make finish`` on g2g's ``5_repair`` wrote ``6_final`` (fill, GDS, extraction), and
+``signoff run signoff/qdm_slice.toml -j 7`` judged it in full in 34 minutes (without
+``--record``, so ``runs/signoff.csv`` still holds run f3):
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row qdm_slice:antenna: remove the row
+   OPEN  electrical   9 of 19 items passed
+           fail slew/func/ss_100C_1v60: 867 pins over; worst ANTENNA_2691/DIODE 3.296 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 109 pins over; worst place14681/X 405.3 fF (at most 198.7),
+                place15037/X 501.5 fF (at most 330.5)
+           fail capacitance/func/tt_025C_1v80: 88 pins over; worst u_state_store.g_macro[1].u_sram.u_macro/dout1[14]
+                168.7 fF (at most 27.56)
+   OPEN  slack        40 of 48 items passed
+           fail setup/func/ss_100C_1v60: -0.4899 ns, u_equalizer.step_half[2]$_DFF_PN0_/Q to
+                u_equalizer.g_lane[0].sum_q[20]$_DFF_PN0_/D; 14 of 12024 endpoints miss, by 2.708 ns in all
+           fail removal/func/ss_100C_1v60: -0.050956 ns, u_core_reset_sync.release_n$_DFF_PN0_/Q to
+                u_warm_start.mse_hold[13]$_DFF_PN0_/RESET_B
+           fail hold/func/tt_025C_1v80: -0.043565 ns, taps_flat[133]$_DFF_PN0_/Q to taps_flat[190]$_DFF_PN0_/SCD
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.52036 ns (at most 0.5),
+                u_state_store.g_macro[0].u_sram.din0[1]$_DFF_PN0_/CLK at 5.57, mean 5.05; 1 of 85 port registers over
+   FAIL  record       12 of 16 items passed
+           fail cell_area_um2: 6.8148e+05, recorded as 6.2438e+05
+           fail excepted_endpoints: 12490, recorded as 12024
+           fail setup_slack_ns: -0.4899, recorded as 0.099231
+           fail wire_length_um: 4.447e+06, recorded as 4.1212e+06
+   SIGNOFF FAIL qdm_slice (not signed off): 25 passed; failed: antenna, record; open: slack, clocks, electrical
+
+DRC (3 of 3), LVS (10 of 10), IR drop (0.42%), power (123.4 mW), routing, equivalence, gate
+simulation, crossings, placement, macros and every function check passed. Clock-pin slew
+now passes at every corner (128.6 ps at tt at worst), and port skew misses by 20 ps on one
+register of SRAM 0's write data. The antenna row of ``signoff/pending`` no longer fails and
+is removed; the other rows now give these figures. The record check fails because the
+figures moved from run f3's; the exceptions now cover 12,490 endpoints against f3's
+12,024, which was not looked into.
+
+Trial g2h: slew repair after the diodes at the global route stage
+----------------------------------------------------------------
+
+The global route stage repairs slew before its antenna repair, which then puts 7,245,
+3,653, 1,780, 1,101 and 653 diodes on the long nets. In run g2 its own report already
+listed 2,290 pins over the slew limit at global route, 2,065 of them diode pins (2.55 ns at
+worst), and the routed database kept them (2,382 pins at sign-off's ss). Trial g2h runs
+``grt.tcl`` from g2's ``4_cts`` with ``repair_design -slew_margin 20 -cap_margin 15``
+added to the incremental block after the diodes, ahead of the hold repair there (a worktree
+of commit 70f1937 with that change, in a build folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route report (functional mode)
+     - Run g2
+     - Trial g2h
+   * - Slew and capacitance misses
+     - 2,290 pins (2,065 diode pins)
+     - 0
+   * - ``repair_design`` after the diodes
+     - not run
+     - 274 slew and 7 capacitance misses; 261 resized, 81 buffers in 86 nets
+   * - Setup, ss
+     - -0.015 ns
+     - -0.172 ns (``g_lane[1].operand_b_q[2]`` to ``product_qq[17]``)
+   * - Hold, ff and ss
+     - +0.031, +0.255 ns
+     - +0.031, +0.257 ns
+   * - Cell area
+     - 647,775 um2
+     - 650,712 um2
+   * - Overflow
+     - 0
+     - 0
+
+The electrical misses are met where they arise, for 0.157 ns of setup on global route
+parasitics (the route stage's extraction came out 0.025 ns better than global route in
+run g2). Its detailed route had not ended when this was written.
+
 What was not run
 ----------------
 
-Run g2's repair stage has not ended, so its finish, full sign-off (DRC, LVS, power, IR
-drop and the function checks on its netlist), the own checks on its final database and the
-kit-update ECO on it were not run. The figures above are the flow's reports, the router's
-logs and the probe's.
+The own checks (``make hold-share banned-cells scan-shift own-faults``) on g2g's final
+database, a sign-off from a clean checkout and ``--record`` were not run. The figures above
+are the flow's reports, the router's logs, the probe's and the g2g sign-off's.

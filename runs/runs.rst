@@ -204,6 +204,16 @@ cell area leaves out taps and the macros.
      - 0 router markers, 0 antenna nets after each round; 1,031 slew and capacitance pins over at ss, 792 of them diode pins
      - 681,482
      - ``closure_g2``
+   * - g2h
+     - 1da179d, global route stage of 70f1937 with a slew repair after the diodes, from g2's tree
+     - Global route; detailed route started
+     - -0.172 (global route, functional mode)
+     - -0.301
+     - +0.031 ff (global route)
+     - 0
+     - 0 slew and capacitance misses at global route (g2: 2,290)
+     - 650,712 (global route)
+     - ``closure_g2``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

@@ -22,27 +22,27 @@ Run g2 rebuilds the layout with each of those four causes fixed at the stage whe
 arises (`runs/closure_g2.rst`): every SRAM gets its own drivers and its interface registers
 against its pin edges at global placement, the clock tree stage sizes the clock gates,
 splits the slow leaves, drives each SRAM clock pin from beside it and balances the gated
-branches from both sides, and the post-route stage, now named `repair`, mends the late
-clock branches and slow clock pins that sign-off's extraction shows, then repairs slew,
-capacitance, setup and hold at ss, tt and ff with 0.4 ns of setup kept for the kit update.
-A `make signoff` from a clean checkout reproduced run g2 byte for byte up to the routed
-database in 3 h 7 min, and `make route` from an empty `build/` on a new machine rebuilt it
-in 1 h 45 min (run g2d). Run g2's figures below come from the flow's reports and from a
-sign-off probe of the routed database, not from a full sign-off. The repair stage has not
-yet ended. Its edits (about 1,300 new, resized or moved cells and 2,065 nets) make the
-routed database route with 1.6 to 2 times the router's violations, whether the other
-wires are kept or every wire is routed again: kept, one pin loses its access point
-(DRT-1231); routed again from the guides, the passes fell from 116,932 to 62,407 in four
-passes, against 61,844 to 6,537 in the route stage. The violations followed the repair's
-changed nets, and a probe traced them to the thin guides that the incremental global route
-gave those nets: after a full global route, the repaired database's first pass matched the
-route stage's (`runs/closure_g2.rst`). The repair's route sessions now route every net
-globally again, and round 1 then routed to 0 violations in 33 minutes; but on its new
-wires the next round found setup at -1.087 ns (carrier stage into the tap bank) and hold at
--0.112 to -0.185 ns, so routing every net again gives up what the repair bought, and the
-stage needs a route that keeps the unchanged wires. Round 2's edits then stopped on an
-error in the clone of far clock drivers on round 1's tree. The repair's route, finish, full sign-off, the kit-update ECO on
-the signed database and release 1.0 are still to be done.
+branches from both sides. A `make signoff` from a clean checkout reproduced run g2 byte for
+byte up to the routed database, and a new machine rebuilt it in 1 h 45 min (run g2d).
+Sign-off's probe of that routed database passed slack (+0.010 ns setup, +0.008 ns hold),
+antennas and routing, and failed only on slew at antenna diode pins, capacitance and two
+marginal clock items.
+
+Run g2g adds the post-route `repair` stage (two rounds, each repaired on sign-off's
+extraction and then routed again in full after a new global route) and the finish, and
+its final database had a full `signoff run`: **SIGNOFF FAIL**, with DRC, LVS, IR drop,
+power, routing, equivalence, gate simulation and every function check passing, antennas
+clean, clock-pin slew met, and open: setup -0.490 ns at ss on 14 endpoints, removal -0.051
+ns on one reset path, hold -0.044 ns at tt on one scan link, port skew 0.520 ns on one
+register, and 867 slew and 109 capacitance misses at ss (most slew misses on diode pins).
+It fails rather than stays open because the record check compares with run f3's figures and
+the antenna row of `signoff/pending` no longer failed (it is removed). The repair stage
+gives back what the routed database had: each round repairs on estimated wires for the
+nets it changes, and the full re-route then moves every net. Two ways of keeping the
+unchanged wires did not converge in the router (run g2f). Trial g2h moves the slew repair
+after the diodes at the global route stage, where 2,065 of 2,290 slew misses were diode
+pins: its global route ends with none (`runs/closure_g2.rst`). The kit-update ECO has not
+yet been run to its end on the g2 line, so release 1.0 is not declared.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
 1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
@@ -58,31 +58,33 @@ Run f3 (RTL of 76859cc, flow of e17010c, sign-off 1.6d) is the last full sign-of
 layout with the closure fixes. Its column gives sign-off's probe of its routed
 database before the repair stage (`runs/closure_g2.rst`), the function checks of
 `signoff run --only lock,design,bench,coverage,mutants` on its RTL, and the flow's reports.
+Run g2g (RTL of 1da179d, flow of 27096ce) adds the repair stage and the finish; its column
+is the full `signoff run` of its final database, not from a clean checkout.
 
-| Target | Limit | Run f3 | Run g2 |
-|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | met, +0.099 ns | met, +0.010 ns (probe); the repair stage aims at +0.4 ns for the kit update |
-| Fabric clock | 20 ns, 0.6 ns uncertainty | met | met (probe) |
-| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.027 ns at ss, -0.122 ns at tt, -0.102 ns at ff, one scan link | met at every corner, +0.008 ns (probe) |
-| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps on 914 pins, 0.953 ns on 3 port registers | 157 ps on 6 pins, 0.523 ns on 3 port registers (probe) |
-| Slew and capacitance | Liberty and SDC | 167 slew and 17 capacitance misses at ss | 2,382 slew (mostly antenna diode pins) and 124 capacitance misses at ss before the repair stage (probe) |
-| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC, sdc and constrained checks pass | in the SDC, not run on g2 |
-| Scan shift | 25 MHz, 8 chains | 5,772 scan flops in chains of 809 to 810 (core) and 106 (fabric), every chain shifts on the final netlist | chains pass the floorplan check on the placed database; shift not run |
-| Outline | 3:2 at 46% starting utilization, die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um die, 46.01% | the same die, given to the floorplan, 46.01% |
-| Throughput | at most 11 cycles per symbol | 11 | 11 (bench run `test=workload`) |
-| Restore from the command register | at most 12 cycles | 7 (`make loops`) | not run |
-| Carrier loop | within 11 cycles | 11, bit-exact against the model | bit-exact in `test=workload`; `make loops` not run |
-| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized, at `NUM_CMAC` = 6 | 69,599 synthesized (66,378 without buffers and ties) |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | 96.7% and 90% |
-| Coverage | 90% of lines and branches | 100% and 99.85% | 100% and 99.85% |
-| Hold buffers | under 8% of cell area | 0.98% (541 buffers, `make hold-share`) | 0.98% (567 buffers, flow report of the routed database) |
-| Banned cells of the kit update | none | none of the 27 banned cell types (`make banned-cells`) | not run; the don't-use list is unchanged |
-| Routing layers | met1 to met4 | met1 to met4, 0 router markers | met1 to met4, 0 router markers, routing check passes (probe) |
-| IR drop | 3% per rail | 0.41% on VDD, 0.39% on VSS, fed at both ends of every met5 strap, 3 mW per SRAM | not run |
-| Power | | 121.6 mW on the workload | not run |
-| DRC, LVS | clean | DRC clean (236 KLayout rules), LVS clean (SRAMs as black boxes) | not run |
-| Antennas | none | 1 net into SRAM 5 | none (probe) |
-| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`) | ECO trial u4 on f3's database, extracted with the updated rules: setup -0.099 ns at ss on 9 endpoints, hold met at every corner, 110 slew and 33 capacitance misses, 9 antenna nets; no sign-off run on it |
+| Target | Limit | Run f3 | Run g2 | Run g2g |
+|---|---|---|---|---|
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | met, +0.099 ns | met, +0.010 ns (probe); the repair stage aims at +0.4 ns for the kit update | -0.490 ns on 14 endpoints (sign-off) |
+| Fabric clock | 20 ns, 0.6 ns uncertainty | met | met (probe) | met (sign-off) |
+| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.027 ns at ss, -0.122 ns at tt, -0.102 ns at ff, one scan link | met at every corner, +0.008 ns (probe) | -0.044 ns at tt on one scan link; removal -0.051 ns at ss on one reset path (sign-off) |
+| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps on 914 pins, 0.953 ns on 3 port registers | 157 ps on 6 pins, 0.523 ns on 3 port registers (probe) | 128.6 ps at worst (met), 0.520 ns on 1 port register (sign-off) |
+| Slew and capacitance | Liberty and SDC | 167 slew and 17 capacitance misses at ss | 2,382 slew (mostly antenna diode pins) and 124 capacitance misses at ss before the repair stage (probe) | 867 slew (most on diode pins) and 109 capacitance misses at ss (sign-off) |
+| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC, sdc and constrained checks pass | in the SDC, not run on g2 | in the SDC, sdc and constrained checks pass |
+| Scan shift | 25 MHz, 8 chains | 5,772 scan flops in chains of 809 to 810 (core) and 106 (fabric), every chain shifts on the final netlist | chains pass the floorplan check on the placed database; shift not run | own check on the final netlist: see `runs/closure_g2.rst` |
+| Outline | 3:2 at 46% starting utilization, die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um die, 46.01% | the same die, given to the floorplan, 46.01% | the same die, 46.01% |
+| Throughput | at most 11 cycles per symbol | 11 | 11 (bench run `test=workload`) | 11 (sign-off bench) |
+| Restore from the command register | at most 12 cycles | 7 (`make loops`) | not run | not run |
+| Carrier loop | within 11 cycles | 11, bit-exact against the model | bit-exact in `test=workload`; `make loops` not run | bit-exact in the sign-off bench |
+| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized, at `NUM_CMAC` = 6 | 69,599 synthesized (66,378 without buffers and ties) | 69,599 synthesized |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | 96.7% and 90% | pass (sign-off) |
+| Coverage | 90% of lines and branches | 100% and 99.85% | 100% and 99.85% | pass (sign-off) |
+| Hold buffers | under 8% of cell area | 0.98% (541 buffers, `make hold-share`) | 0.98% (567 buffers, flow report of the routed database) | 1.05% (634 buffers, flow report of the final database) |
+| Banned cells of the kit update | none | none of the 27 banned cell types (`make banned-cells`) | not run; the don't-use list is unchanged | own check: see `runs/closure_g2.rst` |
+| Routing layers | met1 to met4 | met1 to met4, 0 router markers | met1 to met4, 0 router markers, routing check passes (probe) | met1 to met4, routing check passes (sign-off) |
+| IR drop | 3% per rail | 0.41% on VDD, 0.39% on VSS, fed at both ends of every met5 strap, 3 mW per SRAM | not run | 0.42% (sign-off) |
+| Power | | 121.6 mW on the workload | not run | 123.4 mW (sign-off) |
+| DRC, LVS | clean | DRC clean (236 KLayout rules), LVS clean (SRAMs as black boxes) | not run | DRC and LVS clean (sign-off) |
+| Antennas | none | 1 net into SRAM 5 | none (probe) | none (sign-off) |
+| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`) | ECO trial u4 on f3's database, extracted with the updated rules: setup -0.099 ns at ss on 9 endpoints, hold met at every corner, 110 slew and 33 capacitance misses, 9 antenna nets; no sign-off run on it | not run to its end on g2g (`runs/closure_g2.rst`) |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
 synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest the plan
