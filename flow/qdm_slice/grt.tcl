@@ -42,9 +42,13 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_ti
 # Run before timing repair, the diodes left repair_design rerouting each new buffer for over 45 minutes.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 
-# Repair the hold that the diodes and their legalization cost
+# Repair the slew and capacitance that the diodes add to long nets, then the hold that they and their
+# legalization cost
+# In run g2 the diodes came after the last slew repair, and 2,065 of the 2,290 pins over the slew limit at global
+# route were diode pins (2.55 ns at worst); the routed database kept them (2,382 pins at sign-off's ss).
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 15
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
