@@ -659,6 +659,10 @@ run g2). Its detailed route had not ended when this was written.
 What was not run
 ----------------
 
-The own checks (``make hold-share banned-cells scan-shift own-faults``) on g2g's final
-database, a sign-off from a clean checkout and ``--record`` were not run. The figures above
+The own checks on g2g's final database passed: ``make hold-share`` (673 hold buffers, 1.11%
+of the cell area against 8%), ``make banned-cells`` (none of the 27 banned cell types),
+``make scan-shift`` (every chain of 809 to 810 and 106 flops shifts on the final netlist) and
+``make own-faults`` (each fails on its planted fault). ``make xcheck``, ``make loops`` and
+``make check-floorplan`` were not run on this build, a sign-off from a clean checkout was not
+run, and ``--record`` was not given. The figures above
 are the flow's reports, the router's logs, the probe's and the g2g sign-off's.

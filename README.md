@@ -69,7 +69,7 @@ is the full `signoff run` of its final database, not from a clean checkout.
 | Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps on 914 pins, 0.953 ns on 3 port registers | 157 ps on 6 pins, 0.523 ns on 3 port registers (probe) | 128.6 ps at worst (met), 0.520 ns on 1 port register (sign-off) |
 | Slew and capacitance | Liberty and SDC | 167 slew and 17 capacitance misses at ss | 2,382 slew (mostly antenna diode pins) and 124 capacitance misses at ss before the repair stage (probe) | 867 slew (most on diode pins) and 109 capacitance misses at ss (sign-off) |
 | Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC, sdc and constrained checks pass | in the SDC, not run on g2 | in the SDC, sdc and constrained checks pass |
-| Scan shift | 25 MHz, 8 chains | 5,772 scan flops in chains of 809 to 810 (core) and 106 (fabric), every chain shifts on the final netlist | chains pass the floorplan check on the placed database; shift not run | own check on the final netlist: see `runs/closure_g2.rst` |
+| Scan shift | 25 MHz, 8 chains | 5,772 scan flops in chains of 809 to 810 (core) and 106 (fabric), every chain shifts on the final netlist | chains pass the floorplan check on the placed database; shift not run | every chain shifts on the final netlist (`make scan-shift`) |
 | Outline | 3:2 at 46% starting utilization, die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um die, 46.01% | the same die, given to the floorplan, 46.01% | the same die, 46.01% |
 | Throughput | at most 11 cycles per symbol | 11 | 11 (bench run `test=workload`) | 11 (sign-off bench) |
 | Restore from the command register | at most 12 cycles | 7 (`make loops`) | not run | not run |
@@ -77,8 +77,8 @@ is the full `signoff run` of its final database, not from a clean checkout.
 | Cells | about 36,000, ceiling 72,000 | 69,501 synthesized, at `NUM_CMAC` = 6 | 69,599 synthesized (66,378 without buffers and ties) | 69,599 synthesized |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | 96.7% and 90% | pass (sign-off) |
 | Coverage | 90% of lines and branches | 100% and 99.85% | 100% and 99.85% | pass (sign-off) |
-| Hold buffers | under 8% of cell area | 0.98% (541 buffers, `make hold-share`) | 0.98% (567 buffers, flow report of the routed database) | 1.05% (634 buffers, flow report of the final database) |
-| Banned cells of the kit update | none | none of the 27 banned cell types (`make banned-cells`) | not run; the don't-use list is unchanged | own check: see `runs/closure_g2.rst` |
+| Hold buffers | under 8% of cell area | 0.98% (541 buffers, `make hold-share`) | 0.98% (567 buffers, flow report of the routed database) | 1.11% (673 buffers, `make hold-share`) |
+| Banned cells of the kit update | none | none of the 27 banned cell types (`make banned-cells`) | not run; the don't-use list is unchanged | none of the 27 banned cell types (`make banned-cells`) |
 | Routing layers | met1 to met4 | met1 to met4, 0 router markers | met1 to met4, 0 router markers, routing check passes (probe) | met1 to met4, routing check passes (sign-off) |
 | IR drop | 3% per rail | 0.41% on VDD, 0.39% on VSS, fed at both ends of every met5 strap, 3 mW per SRAM | not run | 0.42% (sign-off) |
 | Power | | 121.6 mW on the workload | not run | 123.4 mW (sign-off) |
