@@ -7,7 +7,7 @@ feedback equalizer, and keeps the converged state of 128 tuned frequencies in ei
 It is one flat block, `qdm_slice`, on sky130hd at 80 MHz, with an AHB-Lite register
 slave at 50 MHz.
 
-![Routed layout of run g2 before its repair stage: two rows of four SRAMs and the logic in the centre band](runs/layout.png)
+![Final layout of run g2g (not signed off): two rows of four SRAMs and the logic in the centre band](runs/layout.png)
 
 ![Placement of run g2 after the clock tree: SRAM interface cells in red against the macros, clock gates in green](runs/placement.png)
 
