@@ -91,7 +91,7 @@ $(ECO_DB): eco/kit_eco.tcl flow/lib/route_access.tcl $(KIT_UPDATE)/kit_update.tx
 	  echo "eco: attempt $$attempt met pins without access point, starting again"; \
 	done; exit 1
 $(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_DB)))
-eco: $(call eco_summaries,$(ECO_BUILD)/timing)
+eco: $(call eco_summaries,$(ECO_BUILD)/timing) $(call eco_summaries,$(KIT_COST)/update)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt
 
 # Own targets: no banned instance, every macro where it was, 95% of the frozen standard cells where they were

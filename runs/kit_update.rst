@@ -378,6 +378,69 @@ and has twice the capacitance misses of f3 there. It also leaves 9 antenna nets,
 because only one antenna round fitted the time. Its paths, the 9 antenna nets and
 the diodes' share of the slew misses have not been read yet.
 
+Run u5 on run g2g's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run u5 is ``make eco`` at commit ee368c7 on run g2g's ``6_final`` (which is not signed
+off: setup -0.490 ns at ss). The first attempt of the same script stopped in legalization:
+five SRAM tie cells, which the repair stage had legalized with every cell free, failed the
+padding check against their locked neighbours (DPL-0033); tie cells now stay free. The next
+stopped in the router on ``u_equalizer.g_lane[4].product_ii[12]$_DFF_PN0_/RESET_B``
+(DRT-1231, a pin without access point on a net that the ECO had not touched); the ECO now
+notes such a cell, starts again, and removes that cell's six nets' wires as well, which
+passed it.
+
+What the update costs on g2g's database before any repair, timed by the ECO on the
+updated extraction:
+
+.. code-block:: text
+
+   kit_eco: before
+     ss setup_wns_ns -0.895 setup_tns_ns -11.055 hold_wns_ns -0.055 hold_tns_ns -0.055
+     tt setup_wns_ns 2.446 setup_tns_ns 0.000 hold_wns_ns -0.063 hold_tns_ns -0.077
+     ff setup_wns_ns 3.029 setup_tns_ns 0.000 hold_wns_ns -0.055 hold_tns_ns -0.141
+     electrical_misses 1583
+
+Against sign-off's -0.490 ns on the kit's rules, the update costs 0.405 ns of setup at ss,
+as on f3 (0.404 ns). The ECO upsized 38 of 41 drivers, ``repair_design`` added 246 buffers
+on 134 nets and resized 8, setup repair (sizing and pin swaps only) reached +0.053 ns on its
+estimate with 20 resizes and 4 swaps, and hold repair added 35 buffers. 281 cells were
+added, 61 resized and 37 moved; 499 nets were routed again with the other wires kept, and
+the router's passes went from 12,336 to 0 in ten passes.
+One antenna round left no antenna net, and the ECO wrote its database and GDS. Its own
+timing on the updated extraction (``build/qdm_slice_eco/timing``, one session a corner and
+mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (func)
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Slew, capacitance, fanout misses
+   * - ss
+     - -0.004 (1 endpoint)
+     - +0.061
+     - 839, 71, 28
+   * - tt
+     - +2.428
+     - -0.055 (2 endpoints)
+     - 41, 66, 28
+   * - ff
+     - +3.025
+     - -0.025 (2 endpoints)
+     - 0, 66, 28
+
+The shift mode gave the same hold and electrical figures and +3.125 ns of setup at ss.
+``make eco-check`` passed: 0 banned instances, 8 of 8 macros in place, 152,936 of 152,973
+frozen standard cells in place (99.98%). The ECO met setup better than its frozen start
+(-0.490 ns on the kit's rules), since its setup repair on the updated extraction also
+reached the paths that g2g's repair stage had left; hold at tt and ff, the slew misses (as
+on the frozen database, mostly diode pins) and 28 fanout misses, which the frozen database's
+sign-off did not show, stay. The ``eco`` target then stopped on the cost table, which reads
+the kit-cost summaries that it did not list as prerequisites; it now does. No sign-off run
+was made on u5.
+
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -392,6 +455,7 @@ Not run or not checked
   sign-off trial have not run on u4.
 - The upsizing step skips a missing pin without counting it, and the repeater sizes
   rest on an assumed 0.25 fF/um, which no extraction has checked.
-- ``[[goal]]`` in ``signoff/qdm_slice_eco.toml`` names the 137,941 standard cells of
-  f3, so it must change when the ECO starts from another run.
+- ``[[goal]]`` in ``signoff/qdm_slice_eco.toml`` now names the 152,973 standard cells of
+  run g2g's final database (``make eco-check``), so it must change when the ECO starts
+  from another run.
 - ``make kit-update-faults`` runs outside CI until ``scripts/ci_test.sh`` calls it.
