@@ -436,8 +436,9 @@ The shift mode gave the same hold and electrical figures and +3.125 ns of setup 
 frozen standard cells in place (99.98%). The ECO met setup better than its frozen start
 (-0.490 ns on the kit's rules), since its setup repair on the updated extraction also
 reached the paths that g2g's repair stage had left; hold at tt and ff, the slew misses (as
-on the frozen database, mostly diode pins) and 28 fanout misses, which the frozen database's
-sign-off did not show, stay. The ``eco`` target then stopped on the cost table, which reads
+on the frozen database, mostly diode pins) and 28 fanout misses stay. Sign-off passed fanout on the
+frozen database and counts antenna diodes as capacitance, not as fanout, so these may be
+diode loads; that was not looked up. The ``eco`` target then stopped on the cost table, which reads
 the kit-cost summaries that it did not list as prerequisites; it now does. No sign-off run
 was made on u5.
 
