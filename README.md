@@ -41,8 +41,9 @@ gives back what the routed database had: each round repairs on estimated wires f
 nets it changes, and the full re-route then moves every net. Two ways of keeping the
 unchanged wires did not converge in the router (run g2f). Trial g2h moves the slew repair
 after the diodes at the global route stage, where 2,065 of 2,290 slew misses were diode
-pins: its global route ends with none (`runs/closure_g2.rst`). The kit-update ECO has not
-yet been run to its end on the g2 line, so release 1.0 is not declared.
+pins: its global route ends with none (`runs/closure_g2.rst`). The kit-update ECO ran on
+g2g's database (run u5, `runs/kit_update.rst`) but has had no sign-off run. Release 1.0 is
+not declared: neither database signs off.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
 1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
@@ -84,7 +85,7 @@ is the full `signoff run` of its final database, not from a clean checkout.
 | Power | | 121.6 mW on the workload | not run | 123.4 mW (sign-off) |
 | DRC, LVS | clean | DRC clean (236 KLayout rules), LVS clean (SRAMs as black boxes) | not run | DRC and LVS clean (sign-off) |
 | Antennas | none | 1 net into SRAM 5 | none (probe) | none (sign-off) |
-| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`) | ECO trial u4 on f3's database, extracted with the updated rules: setup -0.099 ns at ss on 9 endpoints, hold met at every corner, 110 slew and 33 capacitance misses, 9 antenna nets; no sign-off run on it | not run to its end on g2g (`runs/closure_g2.rst`) |
+| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`) | ECO trial u4 on f3's database, extracted with the updated rules: setup -0.099 ns at ss on 9 endpoints, hold met at every corner, 110 slew and 33 capacitance misses, 9 antenna nets; no sign-off run on it | ECO run u5 on g2g: the update costs 0.405 ns at ss; after it, setup -0.004 ns on 1 endpoint, hold -0.055 ns at tt, 839 slew and 71 capacitance misses at ss, 99.98% of frozen cells in place (its own timing, `runs/kit_update.rst`); no sign-off run |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
 synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest the plan
