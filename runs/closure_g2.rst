@@ -654,7 +654,64 @@ of commit 70f1937 with that change, in a build folder of its own):
 
 The electrical misses are met where they arise, for 0.157 ns of setup on global route
 parasitics (the route stage's extraction came out 0.025 ns better than global route in
-run g2). Its detailed route had not ended when this was written.
+run g2). The route stage (``route.tcl`` unchanged) then routed it in 64 minutes: passes
+61,258, 40,256, 37,477, 6,497, 850, 216, 64, 27 and 0 violations, then three antenna rounds
+(128 nets and 429 diodes, 13 and 57, 1) whose routes each ended at 0. Sign-off's probe of
+that routed database (the configuration with ``odb`` pointed at it, ``--only
+design,corners,parasitics,slack,clocks,electrical,antenna,routing``), before any repair
+stage:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net19386 on met2 at ss_write_data[39]$_DFF_PN0_/D
+                (ratio 2540.49, at most 400.00)
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/ss_100C_1v60: 49 pins over; worst ss_write_data[47]$_DFF_PN0_/D 1.611 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 3 pins over; worst _102974_/Y 124.6 fF (at most 115.4)
+   FAIL  slack        47 of 48 items passed
+           fail setup/func/ss_100C_1v60: -0.034239 ns, u_equalizer.step_half[2]$_DFF_PN0_/Q to
+                u_equalizer.g_lane[1].tree_term_q[25]$_DFF_PN0_/D; 1 of 12024 endpoints miss
+   PASS  routing      6 of 6 items passed
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.53769 ns (at most 0.5), ss_write_data[25]$_DFF_PN0_/CLK
+                at 5.461, mean 4.923; 3 of 85 port registers over
+           fail slew/func/tt_025C_1v80: 158.29 ps (at most 150), cfg_tkp[4]$_DFFE_PN0P_/CLK; 6 of 5772 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe of the routed database
+     - Run g2
+     - Trial g2h
+   * - Setup, worst of both modes and corners
+     - +0.010 ns
+     - -0.034 ns on 1 endpoint
+   * - Hold
+     - +0.008 ns
+     - met
+   * - Slew and capacitance misses at ss
+     - 2,382 and 124
+     - 49 and 3
+   * - Antenna nets
+     - 0
+     - 1
+   * - Clock pins over 150 ps at tt; port skew
+     - 6, 0.523 ns
+     - 6, 0.538 ns
+
+So the slew repair after the diodes takes the electrical misses from 2,506 pins to 52 on
+the routed database, for 0.044 ns of setup. What remains before sign-off is small: one
+setup endpoint by 34 ps, 52 electrical pins, one antenna net, and the two clock items that
+g2g's repair stage met or nearly met (its clone of the save clock's far driver and the
+``clkbuf_8`` for six configuration registers took clock slew to 128.6 ps and port skew to
+0.520 ns). The repair stage as it stands would give back more than that (run g2g). The
+kit-update ECO (run u5) shows the other way: with 281 cells added and 37 moved, the router
+took its 499 changed nets from 12,336 violations to 0 in ten passes with every other wire
+kept. A repair stage of that size on g2h's routed database (the two clock edits, sizing of
+the 52 electrical pins and the one setup path, one antenna net) was not run.
+
+
 
 What was not run
 ----------------

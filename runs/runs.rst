@@ -206,12 +206,12 @@ cell area leaves out taps and the macros.
      - ``closure_g2``
    * - g2h
      - 1da179d, global route stage of 70f1937 with a slew repair after the diodes, from g2's tree
-     - Global route; detailed route started
-     - -0.172 (global route, functional mode)
-     - -0.301
-     - +0.031 ff (global route)
+     - Routed database, sign-off probe: setup -0.034 ns on 1 endpoint, hold met, 49 slew and 3 capacitance misses, 1 antenna net, 6 clock pins at 158 ps, port skew 0.538 ns
+     - -0.172 (global route, functional mode); -0.034 (probe of the routed database)
+     - -0.301 (global route)
+     - +0.031 ff (global route); met (probe)
      - 0
-     - 0 slew and capacitance misses at global route (g2: 2,290)
+     - 0 router markers; 0 slew and capacitance misses at global route (g2: 2,290)
      - 650,712 (global route)
      - ``closure_g2``
 

@@ -41,7 +41,12 @@ gives back what the routed database had: each round repairs on estimated wires f
 nets it changes, and the full re-route then moves every net. Two ways of keeping the
 unchanged wires did not converge in the router (run g2f). Trial g2h moves the slew repair
 after the diodes at the global route stage, where 2,065 of 2,290 slew misses were diode
-pins: its global route ends with none (`runs/closure_g2.rst`). The kit-update ECO ran on
+pins (commit 9b72a6c): its global route ends with none, and sign-off's probe of its routed
+database, with no repair stage, found setup -0.034 ns on one endpoint, hold met, 49 slew and
+3 capacitance misses, one antenna net, and the two clock items of run g2 (6 pins at 158 ps,
+port skew 0.538 ns) (`runs/closure_g2.rst`). A repair stage small enough to keep the other
+wires, as the kit-update ECO does, is the next step; the committed repair stage still
+routes every net again. The kit-update ECO ran on
 g2g's database (run u5, `runs/kit_update.rst`) but has had no sign-off run. Release 1.0 is
 not declared: neither database signs off.
 
