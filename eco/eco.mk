@@ -81,7 +81,7 @@ kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)
 # ECO on the frozen database, timed on its own extraction with the updated rules
 ECO_DB := $(ECO_BUILD)/kit_eco.odb
 ECO_ANTENNA_ROUNDS ?= 2
-$(ECO_DB): eco/kit_eco.tcl flow/lib/route_access.tcl $(KIT_UPDATE)/kit_update.txt $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
+$(ECO_DB): eco/kit_eco.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl $(KIT_UPDATE)/kit_update.txt $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
 	rm -f $(ECO_BUILD)/reports/access.txt
 	for attempt in 1 2 3 4; do \
 	  rm -f $(ECO_BUILD)/reports/status.txt; \

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. flow qdm_slice setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/route_access.tcl
+source $root/flow/lib/kept_wires.tcl
 set eco_build $build/qdm_slice_eco
 set kit_update $build/kit_update
 set reports $eco_build/reports
@@ -88,21 +89,6 @@ proc report_eco_timing {stage} {
 }
 report_eco_timing before
 
-# Record each signal net's pins and where their cells stand
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Take the fill out and record every remaining cell's master and placement
 remove_fillers
 set frozen [dict create]
@@ -112,61 +98,9 @@ foreach inst [$block getInsts] {
 set before [net_signatures]
 global_route -start_incremental
 
-# Find the next surviving drive of a cell's family
-proc next_drive {master banned} {
-  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} { return "" }
-  set best ""
-  foreach library [[ord::get_db] getLibs] {
-    foreach cell [$library getMasters] {
-      set name [$cell getName]
-      if {![string match ${family}_* $name] || ![regexp {_(\d+)$} $name -> size]} continue
-      if {[string length $name] != [string length $family] + [string length $size] + 1} continue
-      if {$size <= $drive || $name in $banned} continue
-      if {$best eq "" || $size < $best_size} {
-        set best $name
-        set best_size $size
-      }
-    }
-  }
-  return $best
-}
-
 # Upsize the driver of each signal net that misses slew or capacitance, one drive step, ahead of any buffer
-# Clock nets, ports and macros are left as they stand. A swap keeps the net and its routed wire, whereas a buffer
-# splits the net into new nets that this session can time only on the Liberty's wire load.
 set dont_use_names [concat [read_lines $dont_use_file] $banned]
-report_check_types -max_slew -max_capacitance -violators > $reports/sizing_electrical.txt
-set channel [open $reports/sizing_electrical.txt r]
-set miss_pins [regexp -all -line -inline {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\))} [read $channel]]
-close $channel
-set drivers [dict create]
-set port_misses 0
-foreach pin_name [lsort -unique $miss_pins] {
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    # A port is left as it stands and counted; a name that is neither pin nor port stops the ECO
-    if {[get_ports -quiet $pin_name] eq ""} { error "kit_eco: no pin or port $pin_name in the electrical report" }
-    incr port_misses
-    continue
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {clkbuf|clkinv|dlclkp|dlygate|clkdlybuf} $master]} continue
-    dict set drivers [$inst getName] $master
-  }
-}
-set upsized 0
-dict for {name master} $drivers {
-  set replacement [next_drive $master $dont_use_names]
-  if {$replacement eq ""} continue
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $replacement]
-  incr upsized
-}
-puts "kit_eco: [llength [lsort -unique $miss_pins]] pins miss slew or capacitance ($port_misses of them ports, left as they stand), [dict size $drivers] signal drivers, $upsized upsized"
+upsize_miss_drivers $reports/sizing_electrical.txt $dont_use_names kit_eco
 
 # Buffer what sizing left, then repair setup with scan and test held off as in both sign-off modes
 # Setup is repaired by sizing and pin swaps alone. Changed nets have no parasitics in this session, so in run u2
@@ -184,82 +118,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set ::flow_free_test 1
 read_constraints $func_sdc
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+# Delay each endpoint that hold repair left with a delay buffer on its own pin, where setup has room
+# The ECO on run g2g's database (run u5) ended with hold 0.055 ns short at tt and 0.025 ns at ff on two endpoints
+# that repair_timing had given up on.
+patch_hold sky130_fd_sc_hd__clkdlybuf4s25_2 0.6 kit_eco
 
 # Put each hold buffer beside its load, and each buffer of repair_design beside its driver
-# Both nets of a new buffer are timed here on the Liberty's wire load, so the buffer is kept where one of them is
-# short. A repeater of repair_design then drives the long part of its net, so it is sized for that wire below.
-proc pin_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc load_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [pin_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {![llength $xs]} { return 0 }
-  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-}
-
-# Size a repeater for 0.25 fF of wire per um of its net's half-perimeter, within the ss capacitance that keeps
-# the buffer's output under the 1.5 ns slew limit
-set repeater_sizes {sky130_fd_sc_hd__buf_2 0.12 sky130_fd_sc_hd__buf_4 0.25 sky130_fd_sc_hd__buf_6 0.35
-  sky130_fd_sc_hd__buf_8 0.50 sky130_fd_sc_hd__buf_12 0.75 sky130_fd_sc_hd__buf_16 1e9}
-set relocated 0
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-  set input ""
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
-  }
-  if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL"} continue
-  set hold [expr {![dict exists $before_hold [$inst getName]]}]
-  set loads [lmap iterm [$output getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  set target ""
-  if {$hold && [llength $loads] == 1} {
-    set target [pin_location [lindex $loads 0]]
-  } elseif {!$hold} {
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} { set target [pin_location $iterm] }
-    }
-  }
-  if {$target eq ""} continue
-  lassign [$inst getLocation] x y
-  lassign $target target_x target_y
-  set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]
-  $inst setLocation $target_x $target_y
-  incr relocated
-  set master [[$inst getMaster] getName]
-  if {!$hold} {
-    set span [load_span $output]
-    set load [expr {0.25e-3 * $span + 0.003 * [llength $loads]}]
-    foreach {size limit} $repeater_sizes {
-      if {$load <= $limit} break
-    }
-    regexp {_(\d+)$} $master -> drive
-    regexp {_(\d+)$} $size -> needed
-    if {[string match *__buf_* $master] && $needed > $drive} {
-      $inst swapMaster [[ord::get_db] findMaster $size]
-    }
-    puts [format "kit_eco: %s moved %.1f um to its driver, %s to %s for %.0f um and %d loads" [$inst getName] \
-      $distance $master [[$inst getMaster] getName] $span [llength $loads]]
-  } else {
-    puts [format "kit_eco: %s (%s) moved %.1f um to its load" [$inst getName] $master $distance]
-  }
-}
-puts "kit_eco: $relocated new buffers placed beside their load or driver"
+place_new_buffers $frozen $before_hold kit_eco
 
 # Legalize new and resized cells around the unchanged ones, which stay locked
 set locked 0
@@ -311,15 +176,7 @@ foreach inst [$block getInsts] {
 puts "kit_eco: $added cells added, $removed removed, $resized resized, $moved moved"
 
 # Remove the wires of every net whose pins changed or moved, and route those nets again
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [unroute_changed_nets $before]
 puts "kit_eco: $rerouted nets to route again"
 
 # Remove also the wires of the nets on cells whose pins an earlier attempt found without access point
@@ -328,25 +185,10 @@ set access $reports/access.txt
 unroute_cell_nets [access_cells $access]
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/route_drc.rpt -drc_report_iter_step 10]
-proc route_eco {route_args access} {
-  if {[route_or_note_access $route_args $access]} return
-  write_text $::reports/status.txt access
-  puts "kit_eco: pins without access point, the ECO starts again"
-  exit
-}
-route_eco $route_args $access
 
-# Repair the antennas of the new wires, routing again after each round while the count falls
+# Route the changed nets, then the antenna rounds
 set antenna_rounds [expr {[info exists env(ECO_ANTENNA_ROUNDS)] ? $env(ECO_ANTENNA_ROUNDS) : 2}]
-set antenna_nets [check_antennas]
-for {set round 1} {$round <= $antenna_rounds && $antenna_nets} {incr round} {
-  puts "kit_eco: antenna round $round, $antenna_nets nets"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  route_eco $route_args $access
-  set previous $antenna_nets
-  set antenna_nets [check_antennas]
-  if {$antenna_nets >= $previous} break
-}
+route_kept_wires $route_args $access $antenna_rounds $reports/status.txt kit_eco
 check_antennas -report_file $reports/antennas.txt
 if {![design_is_routed -verbose]} { error "kit_eco: some nets are not routed" }
 

@@ -120,7 +120,7 @@ INPUTS_grt := $(FLOW_OPENROAD) $(FLOW_BACKEND) $(FLOW_SCRIPTS)/grt.tcl constrain
   $(FLOW_RESULTS)/4_cts.odb
 INPUTS_route := $(FLOW_OPENROAD) $(FLOW_SCRIPTS)/route.tcl $(FLOW_RESULTS)/5_1_grt.odb
 INPUTS_repair := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/clock.tcl flow/lib/clock_repair.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/repair.sh \
-  $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SCRIPTS)/repair_route.tcl $(FLOW_SCRIPTS)/repair_report.tcl \
+  $(FLOW_SCRIPTS)/repair.tcl flow/lib/kept_wires.tcl flow/lib/route_access.tcl $(FLOW_SCRIPTS)/repair_report.tcl \
   constraints/$(FLOW_DESIGN).func.sdc $(FLOW_VIEWS)/$(SRAM).third.lib $(FLOW_TYPICAL_LIBERTY) \
   $(FLOW_RESULTS)/5_route.odb
 INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/stream_gds.py $(FLOW_SCRIPTS)/finish.tcl \
@@ -154,7 +154,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.md5
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.md5
 	$(OPENROAD) $(FLOW_SCRIPTS)/route.tcl 2>&1 | tee $(FLOW_LOGS)/5_2_route.log
 
-# The repair stage also saves, for each round N, 5_repair_N_edited.odb before routing and 5_repair_N.odb after
+# The repair stage also saves, for each round N, 5_repair_N.odb
 $(FLOW_RESULTS)/5_repair.odb: $(FLOW_STAMPS)/repair.md5
 	$(FLOW_SCRIPTS)/repair.sh 2>&1 | tee $(FLOW_LOGS)/5_3_repair.log
 

@@ -49,3 +49,28 @@ proc route_or_note_access {route_args path} {
   write_text $path [join [lsort -unique $names] \n]
   return 0
 }
+
+# Route; on a pin without access point, write "access" to status_path and end the session, for the caller to start
+# it again
+proc route_or_restart {route_args access status_path tag} {
+  if {[route_or_note_access $route_args $access]} return
+  write_text $status_path access
+  puts "$tag: pins without access point, the session starts again"
+  exit
+}
+
+# Route the nets without wires, then repair the antennas of the new wires, routing again after each antenna round
+# while the count falls; return the nets that still break the antenna rule
+proc route_kept_wires {route_args access antenna_rounds status_path tag} {
+  route_or_restart $route_args $access $status_path $tag
+  set antenna_nets [check_antennas]
+  for {set round 1} {$round <= $antenna_rounds && $antenna_nets} {incr round} {
+    puts "$tag: antenna round $round, $antenna_nets nets"
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    route_or_restart $route_args $access $status_path $tag
+    set previous $antenna_nets
+    set antenna_nets [check_antennas]
+    if {$antenna_nets >= $previous} break
+  }
+  return $antenna_nets
+}

@@ -6,6 +6,8 @@ source $root/flow/lib/reports.tcl
 source $root/flow/lib/extract.tcl
 source $root/flow/lib/clock.tcl
 source $root/flow/lib/clock_repair.tcl
+source $root/flow/lib/kept_wires.tcl
+source $root/flow/lib/route_access.tcl
 open_stage $env(REPAIR_FROM) {slow typical fast}
 
 # Read the functional constraints against the built tree, with scan and test left free
@@ -15,24 +17,12 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Setup margin at ss, kept for the kit update, whose 10% more met1 to met3 capacitance cost 0.40 ns on the
-# worst path of run f3
-set setup_margin 0.4
-
-# Record each signal net's pins and where their cells stand
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
+# Setup margin at ss, kept for the kit update, whose 10% more met1 to met3 capacitance cost 0.40 to 0.41 ns on
+# the worst paths of runs f3 and g2g
+# The round reaches it by sizing alone, and each resized cell sends its nets to the router again. The kit-update
+# ECO on run g2g's database recovered the whole cost by sizing (-0.895 ns to -0.004 ns at ss), so the repair stage
+# keeps part of it and leaves the rest to the ECO.
+set setup_margin 0.15
 
 # Record each placed cell's master and location
 proc cell_signatures {} {
@@ -89,30 +79,29 @@ proc time_extracted {stage} {
   read_corners $stage
 }
 
-# Delay each hold endpoint that repair_timing left, with a delay buffer on its own pin
-# repair_timing -hold can give up on a few endpoints (RSZ-0064). The buffer goes only where setup has room for it.
-proc patch_hold {cell setup_room} {
-  set patched 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [$path_end pin]
-    if {[get_property $pin is_port]} continue
-    if {[get_property $pin slack_max] < $setup_room} continue
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-      -buffer_name hold_patch -net_name hold_patch_net
-    incr patched
+# Read the functional constraints with scan and test held off, as sign-off times setup, or left free
+# The case analysis of a held reading outlasts a later reading of the SDC, so it is removed first. The repair stage
+# of runs g2 to g2g read the SDC free after a held reading, so its hold repair never saw the shift paths, and
+# run g2g's sign-off found a scan link 0.044 ns short of hold at tt.
+proc read_mode {free} {
+  global func_sdc
+  unset -nocomplain ::flow_free_test
+  if {$free} {
+    if {[info exists ::held_reading]} { unset_case_analysis [get_ports {scan_en test_mode}] }
+    set ::flow_free_test 1
+  } else {
+    set ::held_reading 1
   }
-  puts "repair: $patched hold endpoints patched with $cell"
+  read_constraints $func_sdc
 }
 
 # Whether setup, hold at every corner, slew and capacitance are all met on the extracted wires
 # Setup is judged in the functional mode as sign-off times it, hold with scan and test free.
 proc timing_met {} {
-  global flow_corners func_sdc
-  unset ::flow_free_test
-  read_constraints $func_sdc
+  global flow_corners
+  read_mode 0
   set met [expr {[sta::worst_slack -max -scene slow] >= 0.0}]
-  set ::flow_free_test 1
-  read_constraints $func_sdc
+  read_mode 1
   foreach corner $flow_corners {
     if {[sta::worst_slack -min -scene $corner] < 0.0} { set met 0 }
   }
@@ -121,24 +110,42 @@ proc timing_met {} {
   return $met
 }
 
-# One round of repair on the extracted wires of the last routed stage, saved for routing in a session of its own
-# flow/qdm_slice/repair.sh runs the rounds: this script for the edits, repair_route.tcl for the route and its
-# antenna rounds, and repair_report.tcl for the stage's database and reports.
+# Setup endpoints at ss in the functional mode with less slack than each given figure
+proc setup_endpoint_counts {figures} {
+  set counts {}
+  foreach figure $figures {
+    set ends [find_timing_paths -path_delay max -scenes slow -slack_max $figure -group_path_count 100000 -endpoint_path_count 1]
+    lappend counts [format "below %.2f ns: %d" $figure [llength $ends]]
+  }
+  return [join $counts ", "]
+}
+
+# One round of repair on the extracted wires of the last routed stage
+# The round edits, legalizes the new and resized cells around the locked unchanged ones, and routes the nets whose
+# pins changed or moved in this session, every other net keeping its wire; then antenna rounds. Run g2's repair
+# stage routed the whole design again after each round (56 to 64 minutes), and each full route gave back what the
+# round had repaired: two rounds took setup from +0.010 ns to -0.490 ns at sign-off (run g2g). The kit-update ECO
+# on run g2g's database routed 499 changed nets this way, from 12,336 violations to none in ten passes.
+# flow/qdm_slice/repair.sh runs the rounds, starts a round again where the router finds a pin without access point,
+# and runs repair_report.tcl for the stage's database and reports.
 set round $env(REPAIR_ROUND)
 set stage $env(REPAIR_FROM)
+set access $reports/repair_${round}_access.txt
 time_extracted $stage
+read_mode 1
 report_stage_timing repair_${round}_before
 if {$round > 1 && [timing_met]} {
   write_text $reports/repair_${round}_status.txt met
   puts "repair: round $round, timing met on $stage"
   exit
 }
+read_mode 0
+puts "repair: round $round, setup endpoints at ss [setup_endpoint_counts [list 0.0 $setup_margin 0.4]]"
+read_mode 1
 set before [net_signatures]
 set unchanged [cell_signatures]
 
 # Reserve the same share of each layer as the global route stage
-# In run g2's first round the incremental global route gave the same guides with and without these settings: its
-# 3,215 changed nets got a third of their met3 guides and 40% of their met4 guides of the routed database either way.
 set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.15
@@ -151,37 +158,57 @@ global_route -start_incremental
 clone_far_clock_drivers {core_clk ahb_hclk} 0.9 0.4 [port_registers {scan_en test_mode}]
 isolate_slow_clock_pins {core_clk ahb_hclk} 0.22 sky130_fd_sc_hd__clkbuf_8
 
-# Repair slew and capacitance on the extracted wires, which global route parasitics underestimated
-# The margins leave room for the diodes that the antenna rounds add to rerouted nets; in run g2
-# the route stage's diodes, added after its last slew repair, left 2,382 pins over the slew limit at ss.
+# Upsize the drivers of the nets that miss slew or capacitance, then buffer what sizing left
+# The margins leave room for the diodes that the antenna rounds add to rerouted nets.
+set dont_use_names [read_lines $dont_use_file]
+upsize_miss_drivers $reports/repair_${round}_sizing_electrical.txt $dont_use_names repair
+set before_design [instance_names]
 repair_design -slew_margin 20 -cap_margin 15
 
-# Repair setup at the slow corner in the functional mode, as sign-off times it
-# With scan_en free, the worst endpoints are scan enables behind hold buffers, which stopped the repair there.
-unset ::flow_free_test
-read_constraints $func_sdc
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Repair setup at the slow corner in the functional mode, as sign-off times it, by sizing and pin swaps alone
+# Nets that the round changes are timed on the Liberty's wire load until they are routed and extracted, so a new
+# buffer or a cloned gate could stand far from where its wires will run; in the kit-update ECO's run u2 a cloned
+# gate placed 435 um from its inputs cost 2.3 ns once extracted.
+read_mode 0
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
-# Repair hold at all three corners with scan and test free again, so that the shift paths are repaired too
-set ::flow_free_test 1
-read_constraints $func_sdc
+# Repair hold at all three corners with scan and test free, so that the shift paths are repaired too
+read_mode 1
+set before_hold [instance_names]
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-patch_hold sky130_fd_sc_hd__clkdlybuf4s25_2 0.6
+patch_hold sky130_fd_sc_hd__clkdlybuf4s25_2 0.6 repair
+place_new_buffers $before_design $before_hold repair
 legalize_changed $unchanged
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved, for the route session to route them again
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [[ord::get_db_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+# Count what changed against the routed database
+set added 0
+set resized 0
+set moved 0
+dict for {name signature} $unchanged {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign $signature master
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  if {[lrange $signature 1 end] ne [$inst getLocation]} { incr moved }
 }
-puts "repair: round $round, $rerouted nets lose their wires"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $unchanged [$inst getName]]} { incr added }
+}
 
+# Remove the wires of every net whose pins changed or moved, and of the nets on cells whose pins an earlier attempt
+# of this round found without access point, and route them again
+set rerouted [unroute_changed_nets $before]
+unroute_cell_nets [access_cells $access]
+puts "repair: round $round, $added cells added, $resized resized, $moved moved, $rerouted nets to route again"
+write_text $reports/repair_${round}_changes.txt [join [list "cells_added $added" "cells_resized $resized" \
+  "cells_moved $moved" "nets_rerouted $rerouted"] \n]
 global_route -end_incremental -congestion_report_file $reports/repair_${round}_congestion.rpt
-save_stage 5_repair_${round}_edited
-write_text $reports/repair_${round}_status.txt edited
+
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $reports/repair_${round}_drc.rpt -drc_report_iter_step 10]
+# Route the changed nets, then up to three antenna rounds
+route_kept_wires $route_args $access 3 $reports/repair_${round}_status.txt repair
+if {![design_is_routed -verbose]} { error "repair: some nets are not routed" }
+global_connect
+save_stage 5_repair_$round
+write_text $reports/repair_${round}_status.txt routed
