@@ -50,6 +50,8 @@ $(ECO_FROZEN) $(ECO_BUILD)/frozen_synth.v:
 	mv $@.tmp $@
 
 # Parasitics and timing of one database, one session for each corner and for each mode at that corner
+# The database is a prerequisite of its SPEF: with it only ordered before, a new frozen database kept the cost
+# parasitics of the one before, and the ECO read them.
 ECO_RC_ss_100C_1v60 := max
 ECO_RC_tt_025C_1v80 := nom
 ECO_RC_ff_n40C_1v95 := min
@@ -59,7 +61,7 @@ KIT_UPDATED_RULES := $(KIT_UPDATE)/rules.openrcx.sky130A
 eco_summaries = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(1)/$(mode)_$(corner).txt))
 
 define ECO_TIMING_SET
-$(1)/%.spef: eco/parasitics.tcl $(4) | $(2)
+$(1)/%.spef: eco/parasitics.tcl $(2) $(4)
 	@mkdir -p $$(@D)
 	RC_DATABASE=$(2) RC_RULES=$(3).$$(ECO_RC_$$*).calibre RC_SPEF=$$@ $$(OPENROAD) eco/parasitics.tcl > $$(@:.spef=.log) 2>&1
 $(1)/func_%.txt: eco/corner_timing.tcl $(1)/%.spef
