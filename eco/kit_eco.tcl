@@ -105,8 +105,11 @@ upsize_miss_drivers $reports/sizing_electrical.txt $dont_use_names kit_eco
 # Buffer what sizing left, then repair setup with scan and test held off as in both sign-off modes
 # Setup is repaired by sizing and pin swaps alone. Changed nets have no parasitics in this session, so in run u2
 # a cloned gate was placed 435 um from its inputs, and the new wires cost 2.3 ns of setup once extracted.
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# The margins cover what this session's estimates miss. In run u6, on run g3's database, repair ended at +0.056 ns
+# on its own estimate with a margin of 0.05 ns, and the extracted ECO database missed by 0.064 ns on five tap-bank
+# endpoints (0.12 ns apart); repair_design without a margin left two pins 0.01 to 0.02 ns over the slew limit.
+repair_design -slew_margin 20 -cap_margin 15
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
 # Note which cells exist ahead of hold repair, to tell its buffers from those of repair_design
 set before_hold [dict create]
