@@ -122,7 +122,7 @@ eco-banned-cells: $(ECO_DB)
 
 # Sign-off of the ECO, then its own checks, each run whatever the others gave
 ECO_SIGNOFF_FLAGS ?=
-eco-signoff: eco
+eco-signoff: eco $(ECO_BUILD)/frozen_synth.v
 	status=0; \
 	signoff run signoff/qdm_slice_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff -j 4 || status=1; \
 	for check in kit-update-faults eco-check eco-check-faults eco-hold-share eco-banned-cells; do \

@@ -1,7 +1,7 @@
 # qdm_slice hand-off views and pin orders
 
 # The signed database, and the run that made it: give HANDOFF_RUN anew with each new database
-HANDOFF_RUN ?= f3
+HANDOFF_RUN ?= g3
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_NETLIST ?= $(FLOW_RESULTS)/6_final.v

@@ -214,6 +214,26 @@ cell area leaves out taps and the macros.
      - 0 router markers; 0 slew and capacitance misses at global route (g2: 2,290)
      - 650,712 (global route)
      - ``closure_g2``
+   * - g3
+     - 1da179d, g2h's stages to the route, repair stage of ce1e882
+     - Signed off: two kept-wire repair rounds (601 and 42 nets routed again), finish, full sign-off; release run SIGNOFF PASS from a clean clone
+     - +0.116 (sign-off)
+     - 0
+     - +0.045 ff, +0.101 tt, +0.331 ss (sign-off)
+     - none reported (incremental global routes)
+     - 0 router violations, DRC clean, 0 antenna nets
+     - 653,712
+     - ``closure_g3``
+   * - u6
+     - g3's final database, ECO of ce1e882
+     - Kit-update ECO (7 added, 33 resized, 17 moved, 97 nets routed again); its sign-off in the release run: SIGNOFF FAIL
+     - -0.064 (updated rules, sign-off)
+     - -0.166
+     - +0.054 (sign-off)
+     - none reported
+     - 0 antenna nets, DRC clean; 2 slew pins over at ss
+     - 653,970
+     - ``closure_g3``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

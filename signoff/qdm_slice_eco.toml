@@ -25,10 +25,10 @@ rcx = "build/kit_update/rules.openrcx.sky130A.min.calibre"
 start = "build/qdm_slice_eco/frozen.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# At most 5% of the frozen database's 152,973 standard cells, fill aside, moved or removed (run g2g's final database, counted by make eco-check)
+# At most 5% of the frozen database's 141,904 standard cells, fill aside, moved or removed (run g3's final database, counted by make eco-check)
 [[goal]]
 figure = "frozen_cells_displaced_pct"
-value = "100.0 * (cells_moved + cells_removed) / 152973"
+value = "100.0 * (cells_moved + cells_removed) / 141904"
 max = 5
 
 # Modes

@@ -7,48 +7,27 @@ feedback equalizer, and keeps the converged state of 128 tuned frequencies in ei
 It is one flat block, `qdm_slice`, on sky130hd at 80 MHz, with an AHB-Lite register
 slave at 50 MHz.
 
-![Final layout of run g2g (not signed off): two rows of four SRAMs and the logic in the centre band](runs/layout.png)
+![Final layout of run g3, the signed database: two rows of four SRAMs and the logic in the centre band](runs/layout.png)
 
-![Placement of run g2 after the clock tree: SRAM interface cells in red against the macros, clock gates in green](runs/placement.png)
+![Placement of run g3 after the clock tree (the same database as run g2's): SRAM interface cells in red against the macros, clock gates in green](runs/placement.png)
 
-The design is **not signed off**. The last full sign-off is run f3, one `make signoff`
-from a clean checkout of commit e17010c (`runs/clean_signoff.rst`). Its verdict is SIGNOFF
-OPEN: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence, crossings, routing
-and every function check, and four stay open, each with its figure in `signoff/pending`:
-hold on one scan link, clock slew and port skew, 167 slew and 17 capacitance misses, and one
-antenna net.
+**`qdm_slice` is signed off** in run g3: one `make signoff` in a clean clone with an empty
+`build/` gave `SIGNOFF PASS qdm_slice: 29 passed` (stages to the route from commit 75ed8a8,
+sign-off step at commit dc0f259, whose later changes touch no stage input; see
+`runs/closure_g3.rst`), and every own check of the main database passed (`xcheck`, `loops`,
+`check-floorplan`, `hold-share`, `banned-cells`, `scan-shift`, `own-faults`). This is the
+database handed over. The repair stage now repairs on sign-off's extraction and routes only
+the nets it changed, every other wire kept; its hold repair now sees the shift paths.
 
-Run g2 rebuilds the layout with each of those four causes fixed at the stage where it
-arises (`runs/closure_g2.rst`): every SRAM gets its own drivers and its interface registers
-against its pin edges at global placement, the clock tree stage sizes the clock gates,
-splits the slow leaves, drives each SRAM clock pin from beside it and balances the gated
-branches from both sides. A `make signoff` from a clean checkout reproduced run g2 byte for
-byte up to the routed database, and a new machine rebuilt it in 1 h 45 min (run g2d).
-Sign-off's probe of that routed database passed slack (+0.010 ns setup, +0.008 ns hold),
-antennas and routing, and failed only on slew at antenna diode pins, capacitance and two
-marginal clock items.
-
-Run g2g adds the post-route `repair` stage (two rounds, each repaired on sign-off's
-extraction and then routed again in full after a new global route) and the finish, and
-its final database had a full `signoff run`: **SIGNOFF FAIL**, with DRC, LVS, IR drop,
-power, routing, equivalence, gate simulation and every function check passing, antennas
-clean, clock-pin slew met, and open: setup -0.490 ns at ss on 14 endpoints, removal -0.051
-ns on one reset path, hold -0.044 ns at tt on one scan link, port skew 0.520 ns on one
-register, and 867 slew and 109 capacitance misses at ss (most slew misses on diode pins).
-It fails rather than stays open because the record check compares with run f3's figures and
-the antenna row of `signoff/pending` no longer failed (it is removed). The repair stage
-gives back what the routed database had: each round repairs on estimated wires for the
-nets it changes, and the full re-route then moves every net. Two ways of keeping the
-unchanged wires did not converge in the router (run g2f). Trial g2h moves the slew repair
-after the diodes at the global route stage, where 2,065 of 2,290 slew misses were diode
-pins (commit 9b72a6c): its global route ends with none, and sign-off's probe of its routed
-database, with no repair stage, found setup -0.034 ns on one endpoint, hold met, 49 slew and
-3 capacitance misses, one antenna net, and the two clock items of run g2 (6 pins at 158 ps,
-port skew 0.538 ns) (`runs/closure_g2.rst`). A repair stage small enough to keep the other
-wires, as the kit-update ECO does, is the next step; the committed repair stage still
-routes every net again. The kit-update ECO ran on
-g2g's database (run u5, `runs/kit_update.rst`) but has had no sign-off run. Release 1.0 is
-not declared: neither database signs off.
+**`qdm_slice_eco` is not signed off.** The kit-update ECO on g3's database (run u6) left
+setup -0.064 ns at ss on five tap-bank endpoints and two pins 0.02 ns over the slew limit at
+ss; the release run's `make eco-signoff` gave SIGNOFF FAIL on slack and electrical, and could
+not run size, equivalence and gate simulation (the target did not build `frozen_synth.v`;
+fixed since) or the record check (no `qdm_slice_eco` row in `runs/signoff.csv` yet). Its own
+checks passed (99.99% of frozen cells in place, no banned instance). Run u7 raises the ECO's
+setup margin to 0.2 ns; it has not finished and has no sign-off. Release 1.0 is therefore
+not declared: it needs both databases signed off. The integration notes
+(`doc/integration.rst`) still give run f3's figures and are not yet renewed for g3.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
 1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
@@ -59,38 +38,35 @@ a goal of the specification's limits and given to the floorplan script as it is.
 
 ## Targets and results
 
-Run f3 (RTL of 76859cc, flow of e17010c, sign-off 1.6d) is the last full sign-off, one
-`make signoff` from a clean checkout. Run g2 (RTL of 1da179d, flow of 04c5467) rebuilds the
-layout with the closure fixes. Its column gives sign-off's probe of its routed
-database before the repair stage (`runs/closure_g2.rst`), the function checks of
-`signoff run --only lock,design,bench,coverage,mutants` on its RTL, and the flow's reports.
-Run g2g (RTL of 1da179d, flow of 27096ce) adds the repair stage and the finish; its column
-is the full `signoff run` of its final database, not from a clean checkout.
+Run f3 (RTL of 76859cc, flow of e17010c) was the first full sign-off (SIGNOFF OPEN). Run g3
+(RTL of 1da179d, flow of ce1e882, sign-off 1.6d) is the signed database: its column gives
+the full `signoff run` of the working build (`build/signoff/qdm_slice/report.json`), whose
+figures the release run's record check found within 2%, and the own checks. Run u6 is the
+kit-update ECO on g3's database, timed with the updated rules by `make eco` and signed off
+in the release run.
 
-| Target | Limit | Run f3 | Run g2 | Run g2g |
+| Target | Limit | Run f3 | Run g3 (signed) | ECO u6 on g3 |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | met, +0.099 ns | met, +0.010 ns (probe); the repair stage aims at +0.4 ns for the kit update | -0.490 ns on 14 endpoints (sign-off) |
-| Fabric clock | 20 ns, 0.6 ns uncertainty | met | met (probe) | met (sign-off) |
-| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.027 ns at ss, -0.122 ns at tt, -0.102 ns at ff, one scan link | met at every corner, +0.008 ns (probe) | -0.044 ns at tt on one scan link; removal -0.051 ns at ss on one reset path (sign-off) |
-| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps on 914 pins, 0.953 ns on 3 port registers | 157 ps on 6 pins, 0.523 ns on 3 port registers (probe) | 128.6 ps at worst (met), 0.520 ns on 1 port register (sign-off) |
-| Slew and capacitance | Liberty and SDC | 167 slew and 17 capacitance misses at ss | 2,382 slew (mostly antenna diode pins) and 124 capacitance misses at ss before the repair stage (probe) | 867 slew (most on diode pins) and 109 capacitance misses at ss (sign-off) |
-| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | in the SDC, sdc and constrained checks pass | in the SDC, not run on g2 | in the SDC, sdc and constrained checks pass |
-| Scan shift | 25 MHz, 8 chains | 5,772 scan flops in chains of 809 to 810 (core) and 106 (fabric), every chain shifts on the final netlist | chains pass the floorplan check on the placed database; shift not run | every chain shifts on the final netlist (`make scan-shift`) |
-| Outline | 3:2 at 46% starting utilization, die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um die, 46.01% | the same die, given to the floorplan, 46.01% | the same die, 46.01% |
-| Throughput | at most 11 cycles per symbol | 11 | 11 (bench run `test=workload`) | 11 (sign-off bench) |
-| Restore from the command register | at most 12 cycles | 7 (`make loops`) | not run | not run |
-| Carrier loop | within 11 cycles | 11, bit-exact against the model | bit-exact in `test=workload`; `make loops` not run | bit-exact in the sign-off bench |
-| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized, at `NUM_CMAC` = 6 | 69,599 synthesized (66,378 without buffers and ties) | 69,599 synthesized |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% | 96.7% and 90% | pass (sign-off) |
-| Coverage | 90% of lines and branches | 100% and 99.85% | 100% and 99.85% | pass (sign-off) |
-| Hold buffers | under 8% of cell area | 0.98% (541 buffers, `make hold-share`) | 0.98% (567 buffers, flow report of the routed database) | 1.11% (673 buffers, `make hold-share`) |
-| Banned cells of the kit update | none | none of the 27 banned cell types (`make banned-cells`) | not run; the don't-use list is unchanged | none of the 27 banned cell types (`make banned-cells`) |
-| Routing layers | met1 to met4 | met1 to met4, 0 router markers | met1 to met4, 0 router markers, routing check passes (probe) | met1 to met4, routing check passes (sign-off) |
-| IR drop | 3% per rail | 0.41% on VDD, 0.39% on VSS, fed at both ends of every met5 strap, 3 mW per SRAM | not run | 0.42% (sign-off) |
-| Power | | 121.6 mW on the workload | not run | 123.4 mW (sign-off) |
-| DRC, LVS | clean | DRC clean (236 KLayout rules), LVS clean (SRAMs as black boxes) | not run | DRC and LVS clean (sign-off) |
-| Antennas | none | 1 net into SRAM 5 | none (probe) | none (sign-off) |
-| Kit update ECO | same limits | cost measured on f3: setup at ss falls by 0.404 ns, slew misses rise from 167 to 982 (`runs/kit_update.rst`) | ECO trial u4 on f3's database, extracted with the updated rules: setup -0.099 ns at ss on 9 endpoints, hold met at every corner, 110 slew and 33 capacitance misses, 9 antenna nets; no sign-off run on it | ECO run u5 on g2g: the update costs 0.405 ns at ss; after it, setup -0.004 ns on 1 endpoint, hold -0.055 ns at tt, 839 slew and 71 capacitance misses at ss, 99.98% of frozen cells in place (its own timing, `runs/kit_update.rst`); no sign-off run |
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | +0.099 ns | +0.116 ns | -0.064 ns on 5 endpoints (sign-off); the update cost 0.42 ns |
+| Fabric clock | 20 ns, 0.6 ns uncertainty | met | met | met |
+| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.122 ns at tt on one scan link | +0.045 ns at ff, +0.101 ns at tt, +0.331 ns at ss | +0.054 ns (sign-off) |
+| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps, 0.953 ns | 129.3 ps, 0.351 ns | 133.5 ps, 0.383 ns (sign-off) |
+| Slew and capacitance | Liberty and SDC | 167 slew, 17 capacitance misses | none at any corner | 2 slew pins over at ss (1.522 ns against 1.5) |
+| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | sdc and constrained pass | sdc and constrained pass | as g3's SDC |
+| Scan shift | 25 MHz, 8 chains | every chain shifts | every chain shifts (`make scan-shift`) | not run |
+| Outline | die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um | the same die, 46.04% starting utilization | ports, pins, pin order and outline kept (sign-off `frozen`) |
+| Throughput | at most 11 cycles per symbol | 11 | 11 (sign-off bench) | 11 |
+| Restore from the command register | at most 12 cycles | 7 (`make loops`) | 7 (`make loops`) | RTL unchanged |
+| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized | 69,599 synthesized at `NUM_CMAC` = 6 | same netlist plus 7 cells |
+| Mutants, coverage | 85%, 70% in control; 90% | pass | 96.7% and 90%; 100% lines, 99.85% branches | RTL unchanged |
+| Hold buffers | under 8% of cell area | 0.98% | 1.10% (640 buffers) | pass (`eco-hold-share`) |
+| Banned cells of the kit update | none | none | none (`make banned-cells`) | none (`eco-check`) |
+| Frozen cells in place | 95% | | | 99.99% (141,887 of 141,904) |
+| Routing layers | met1 to met4 | pass | pass, 0 router violations | pass (sign-off) |
+| IR drop | 3% per rail | 0.41% | 0.42% (estimate, SRAM view typical only) | 0.43% (sign-off, estimate) |
+| Power | | 121.6 mW | 123.1 mW (estimate, 3 mW per SRAM assumed) | 124.8 mW (sign-off, estimate) |
+| DRC, LVS | clean | clean | clean (236 rules; SRAMs as black boxes) | clean (sign-off) |
+| Antennas | none | 1 net | none | none (sign-off) |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
 synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest the plan
@@ -112,7 +88,7 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/qdm_slice/` |
 | `make cts`, `make grt`, `make route`, `make finish` | back-end stages to `6_final.odb` and its GDS |
-| `make repair` | post-route repair of the routed database (`5_repair.odb`) on sign-off's extraction at ss, tt and ff, between route and finish |
+| `make repair` | post-route repair of the routed database (`5_repair.odb`) on sign-off's extraction at ss, tt and ff, routing only the nets it changes (62 min in run g3) |
 | `make signoff` | every stage, then `signoff run` in full and every own check, then the kit-update ECO with its sign-off and own checks (`make eco-signoff`); the main part took 5 h 0 min from an empty `build/` at 8 threads in run f3, and run g2's clean checkout reached the routed database in 3 h 7 min; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make xcheck`, `make loops`, `make check-floorplan`, `make banned-cells`, `make hold-share`, `make scan-shift` | the project's own checks one at a time |
 | `make pin-orders` | the resampler and FEC pin orders in `doc/`, from the signed database (give `HANDOFF_RUN`, the run's name) |
