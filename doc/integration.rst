@@ -6,13 +6,14 @@ eight 512x32 SRAMs inside, routed on met1 to met4 and fed by met5 straps. It tak
 the polyphase resampler at its west edge, hands decisions to the FEC decoder at its east
 edge, and is configured over AHB-Lite at its south edge. This guide tells you how to place
 it, connect it and close timing to it. Every figure below names the run that made it. Run
-f3 is the current layout. Its sign-off verdict is SIGNOFF OPEN, so the block is not signed
-off yet (section Open items).
+g3 is the signed layout: one ``make signoff`` in a clean clone gave SIGNOFF PASS for
+``qdm_slice``. The kit update then re-closes it by ECO (section Kit update), and section Open
+items says what stands open.
 
 Outline and placement
 ---------------------
 
-The die is 3,100.86 x 2,067.20 um with its origin at the lower left corner (run f3). Place
+The die is 3,100.86 x 2,067.20 um with its origin at the lower left corner (run g3). Place
 the block unrotated (R0), with the resampler to its west and the FEC decoder to its east.
 The met5 straps then run east to west and meet your straps at both side edges.
 
@@ -25,7 +26,7 @@ and east pins lie in the band between the rows.
 Pins
 ----
 
-Every signal pin sits on the die edge, 2 um deep (run f3). Pins on the side edges are
+Every signal pin sits on the die edge, 2 um deep (run g3). Pins on the side edges are
 met3, 2.00 x 0.30 um, at a 6.8 um pitch. Pins on the south edge are met2, 0.14 x 2.00 um,
 at a 4.6 um pitch.
 
@@ -54,7 +55,7 @@ at a 4.6 um pitch.
 
 The two pin order documents give each pin's position, order, clock and budget. They are
 generated from the signed database by ``make pin-orders``. After a new layout, run it again
-with the new run's name (``make pin-orders HANDOFF_RUN=f5``, for example), and ``git diff
+with the new run's name (``make pin-orders HANDOFF_RUN=h1``, for example), and ``git diff
 --exit-code`` on the two documents tells you whether they were current.
 
 Clocks
@@ -84,13 +85,13 @@ handshake through a two-flop synchronizer, bounded by one core period, so you ne
 phase relation between them.
 
 The table below gives the insertion delay from each clock port to the registers and to the
-SRAM clock pins. It was measured on the database of run f3 with ``make
+SRAM clock pins. It was measured on the database of run g3 with ``make
 clock-insertion``, on the views' parasitics with the functional constraints (5% derates,
 the drivers above). The mean is taken midway between the early and the late arrival of
-each pin, as the port budgets count it. The means equal sign-off's clock arrival figures of
-run f3 to the picosecond.
+each pin, as the port budgets count it. The register means equal sign-off's clock arrival
+figures of run g3 to the picosecond.
 
-.. list-table:: Insertion delay in ns, run f3
+.. list-table:: Insertion delay in ns, run g3
    :header-rows: 1
 
    * - Corner
@@ -98,17 +99,17 @@ run f3 to the picosecond.
      - ``core_clk``, 16 SRAM clock pins: earliest, mean, latest
      - ``ahb_hclk``, 106 registers: earliest, mean, latest
    * - ss_100C_1v60
-     - 3.715, 4.453, 5.952
-     - 4.097, 4.835, 6.297
-     - 1.685, 1.838, 2.064
+     - 4.291, 4.938, 5.977
+     - 4.570, 4.957, 5.401
+     - 1.645, 1.764, 1.894
    * - tt_025C_1v80
-     - 2.109, 2.498, 3.301
-     - 2.327, 2.754, 3.640
-     - 0.946, 1.026, 1.147
+     - 2.365, 2.748, 3.287
+     - 2.561, 2.773, 3.024
+     - 0.905, 0.967, 1.035
    * - ff_n40C_1v95
-     - 1.367, 1.612, 2.093
-     - 1.512, 1.793, 2.375
-     - 0.638, 0.691, 0.772
+     - 1.542, 1.789, 2.092
+     - 1.678, 1.815, 1.973
+     - 0.607, 0.649, 0.694
 
 Balance your tree so that the resampler's and the FEC decoder's interface registers are
 clocked at the mean ``core_clk`` arrival of the block, and the AHB master's registers at
@@ -149,8 +150,10 @@ Port budgets
 
 A budget is the external delay in the block's constraints, counted from the mean clock
 arrival at the block's registers. It is the time that the neighbour may use outside the
-block. The block takes the rest of the period, and its sign-off of run f3 met setup at
-every corner with these budgets.
+block. The block takes the rest of the period, and its sign-off of run g3 met setup and hold
+at every corner with these budgets. The port registers of ``core_clk`` lie within 0.351 ns
+of the mean arrival at ss (0.180 ns at tt), and those of ``ahb_hclk`` within 0.041 ns (run
+g3).
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -211,7 +214,7 @@ Your side must close the following:
 Scan and test mode
 ------------------
 
-The block holds 5,772 mux-D scan flops in eight chains (run f3). No chain mixes clocks,
+The block holds 5,772 mux-D scan flops in eight chains (run g3). No chain mixes clocks,
 so there are no lock-up latches.
 
 .. list-table::
@@ -234,7 +237,7 @@ In functional mode tie or drive ``scan_en`` and ``test_mode`` to 0. To shift, se
 1 and run both clocks at 25 MHz. ``scan_en`` opens every clock gate, and ``test_mode``
 bypasses the core reset synchronizer, so that ``core_rst_n`` resets the core domain
 directly. Hold ``core_rst_n`` high while the chains shift. A shift through all eight
-chains was simulated on the final netlist of run f3 (``make scan-shift``). The block was
+chains was simulated on the final netlist of run g3 (``make scan-shift``). The block was
 timed in the functional and the shift mode only, and capture with ``test_mode`` high was not
 timed as a mode of its own.
 
@@ -246,7 +249,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal (signed off
 inside. The grid has met1 rails, met4 straps and met5 straps. The met5 straps are 3.2 um
 wide and cross the die from west to east.
 
-.. list-table:: met5 straps, run f3
+.. list-table:: met5 straps, run g3
    :header-rows: 1
 
    * - Net
@@ -269,7 +272,7 @@ the IR drop with a supply at each of these 74 pin ends per net (at x = 1.60 and
 Power and IR drop
 -----------------
 
-The figures come from the sign-off of run f3, at tt_025C_1v80 on the testbench workload
+The figures come from the sign-off of run g3, at tt_025C_1v80 on the testbench workload
 (``test=workload``) at 80 and 50 MHz, with activity from a simulation without cell delays,
 so glitch power is left out. The SRAM has only a typical view, and sign-off adds an assumed
 3 mW for each SRAM to what that view gives. Every figure that includes the SRAMs is
@@ -279,20 +282,20 @@ therefore an estimate.
    :header-rows: 1
 
    * - Figure
-     - Value, run f3
+     - Value, run g3
    * - Total power
-     - 121.6 mW (estimate)
+     - 123.1 mW (estimate)
    * - SRAMs
      - 59.5 mW (estimate), of which 35.5 mW comes from the SRAM's typical view and
        24.0 mW is the assumed 3 mW for each of the eight
    * - Clock network
-     - 17.5 mW
+     - 17.4 mW
    * - Leakage
      - 0.14 mW (estimate), nearly all of it the SRAMs' typical view
    * - Static IR drop, ``VDD``
-     - 0.41% (7.32 mV), limit 3% (estimate)
+     - 0.42% (7.52 mV), limit 3% (estimate)
    * - Static IR drop, ``VSS``
-     - 0.39% (7.11 mV), limit 3% (estimate)
+     - 0.40% (7.25 mV), limit 3% (estimate)
 
 The total power is recorded with the run's other sign-off figures in the runs folder.
 
@@ -385,11 +388,14 @@ both. The views are not kept in the repository.
        loads, derates, the budgets as numbers against a fixed reference register, and the
        exceptions
 
-The SPEF files of run f3 equal sign-off's, line for line past the date. Read with the
-netlist and those SPEF files, ``qdm_slice.func.sdc`` gives sign-off's worst slack of run f3
-at ss (setup +0.099 ns, hold -0.027 ns) and its worst hold at tt and ff (-0.122 and
--0.102 ns). Worst setup at tt and ff reads 9 ps better than sign-off's, because one
-reference register serves all three corners, where sign-off picks one for each.
+The SPEF files of run g3 equal sign-off's, line for line past the date. ``make views-timing``
+reads each corner from the views alone, in a session of its own (the netlist, the corner's
+SPEF and ``qdm_slice.func.sdc``, with no database), and writes the worst setup and hold
+into ``build/handoff``. On run g3 it gives sign-off's worst slack at ss (setup +0.116 ns,
+hold +0.130 ns, a removal path) and its worst hold at tt and ff (+0.092 and +0.045 ns).
+Worst setup at tt and ff, on the input ``rs_q[3]``, reads 7 and 11 ps below sign-off's
+(+2.531 and +3.079 ns), because one reference register serves all three corners in the
+SDC, where sign-off counts the budget from the mean arrival at each corner.
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded,
 from constraints that hold only the clocks, the case analysis and the exceptions. The

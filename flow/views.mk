@@ -23,7 +23,7 @@ RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
 VIEWS_SCRIPT := scripts/write_views.tcl
 
-.PHONY: pin-orders views views-main views-eco clock-insertion
+.PHONY: pin-orders views views-main views-eco clock-insertion views-timing views-timing-main
 
 # Pin orders of the west and east edges, written into doc/
 pin-orders:
@@ -98,3 +98,15 @@ clock-insertion: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/qdm_slice/inser
 $(HANDOFF_DIR)/qdm_slice/insertion_%.txt: $(VIEWS_DIR)/qdm_slice/qdm_slice_%.spef scripts/clock_insertion.tcl
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$< HANDOFF_CORNER=$* HANDOFF_SDC=constraints/$(FLOW_DESIGN).func.sdc \
 	  INSERTION_REPORT=$@ $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | tee $(HANDOFF_DIR)/qdm_slice/insertion_$*.log
+
+# Worst setup and hold of each view set, read from the views alone, one corner a session
+views-timing: $(foreach set,qdm_slice qdm_slice_eco,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(set)/views_timing_$(corner).txt))
+views-timing-main: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/qdm_slice/views_timing_$(corner).txt)
+
+define views_timing_rule
+$(HANDOFF_DIR)/$(1)/views_timing_%.txt: $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_%.spef $(VIEWS_DIR)/$(1)/$(1).func.sdc scripts/views_timing.tcl
+	@mkdir -p $$(@D)
+	VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$$*.spef VIEWS_SDC=$(VIEWS_DIR)/$(1)/$(1).func.sdc \
+	  VIEWS_CORNER=$$* VIEWS_REPORT=$$@ sta -no_init -no_splash -threads 1 -exit scripts/views_timing.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/views_timing_$$*.log
+endef
+$(foreach set,qdm_slice qdm_slice_eco,$(eval $(call views_timing_rule,$(set))))
