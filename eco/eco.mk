@@ -80,20 +80,30 @@ $(eval $(call ECO_TIMING_SET,$(KIT_COST)/update,$(ECO_FROZEN),$(KIT_UPDATED_RULE
 kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)/update)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/kit $(KIT_COST)/update | tee $(KIT_COST)/cost.txt
 
-# ECO on the frozen database, timed on its own extraction with the updated rules
+# ECO on the frozen database in two rounds: round 2 repairs round 1's database on its own extraction with the updated
+# rules. Each round starts again while its detailed route meets pins without access point (DRT-1231).
 ECO_DB := $(ECO_BUILD)/kit_eco.odb
+ECO_ROUND_1 := $(ECO_BUILD)/kit_eco_1.odb
 ECO_ANTENNA_ROUNDS ?= 2
-$(ECO_DB): eco/kit_eco.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl $(KIT_UPDATE)/kit_update.txt $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
-	rm -f $(ECO_BUILD)/reports/access.txt
+ECO_SCRIPTS := eco/kit_eco.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl $(KIT_UPDATE)/kit_update.txt
+define eco_round
+	rm -f $(ECO_BUILD)/reports/round_$(1)/access.txt
 	for attempt in 1 2 3 4; do \
-	  rm -f $(ECO_BUILD)/reports/status.txt; \
-	  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco.log; \
+	  rm -f $(ECO_BUILD)/reports/round_$(1)/status.txt; \
+	  ECO_ROUND=$(1) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(OPENROAD) eco/kit_eco.tcl 2>&1 | tee $(ECO_BUILD)/kit_eco_round_$(1).log; \
 	  test "$${PIPESTATUS[0]}" = 0 || exit 1; \
-	  grep -qx access $(ECO_BUILD)/reports/status.txt 2>/dev/null || exit 0; \
-	  echo "eco: attempt $$attempt met pins without access point, starting again"; \
+	  grep -qx access $(ECO_BUILD)/reports/round_$(1)/status.txt 2>/dev/null || exit 0; \
+	  echo "eco: round $(1), attempt $$attempt met pins without access point, starting again"; \
 	done; exit 1
+endef
+$(ECO_ROUND_1): $(ECO_SCRIPTS) $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
+	$(call eco_round,1)
+$(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/round_1,$(ECO_ROUND_1),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_ROUND_1)))
+$(ECO_DB): $(ECO_SCRIPTS) $(ECO_ROUND_1) $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/round_1/$(corner).spef)
+	$(call eco_round,2)
 $(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_DB)))
-eco: $(call eco_summaries,$(ECO_BUILD)/timing) $(call eco_summaries,$(KIT_COST)/update)
+eco: $(call eco_summaries,$(ECO_BUILD)/timing) $(call eco_summaries,$(ECO_BUILD)/round_1) $(call eco_summaries,$(KIT_COST)/update)
+	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/round_1 | tee $(ECO_BUILD)/timing_round_1.txt
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt
 
 # Own targets: no banned instance, every macro where it was, 95% of the frozen standard cells where they were

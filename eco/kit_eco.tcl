@@ -1,4 +1,6 @@
-# Kit-update ECO on the frozen database
+# Kit-update ECO on the frozen database, in two rounds
+# Round 1 repairs the frozen database on the update's parasitics and writes kit_eco_1.odb. Round 2 repairs that
+# database on its own extraction with the updated rules, which times every kept wire as it is, and writes kit_eco.odb.
 
 source [file join [file dirname [info script]] .. flow qdm_slice setup.tcl]
 source $root/flow/lib/openroad.tcl
@@ -6,9 +8,16 @@ source $root/flow/lib/route_access.tcl
 source $root/flow/lib/kept_wires.tcl
 set eco_build $build/qdm_slice_eco
 set kit_update $build/kit_update
-set reports $eco_build/reports
+set round [expr {[info exists env(ECO_ROUND)] ? $env(ECO_ROUND) : 1}]
+switch $round {
+  1 { lassign [list $eco_build/frozen.odb $kit_update/cost/update kit_eco_1] source_db spef_dir output }
+  2 { lassign [list $eco_build/kit_eco_1.odb $eco_build/round_1 kit_eco] source_db spef_dir output }
+  default { error "kit_eco: ECO_ROUND is $round, not 1 or 2" }
+}
+set reports $eco_build/reports/round_$round
 file mkdir $reports
-set_thread_count 4
+set_thread_count 8
+puts "kit_eco: round $round on [file tail $source_db], parasitics of [file tail $spef_dir]"
 
 # Read every corner, each with its own copy of the SRAM's typical view
 # OpenSTA binds a library to one corner, so the typical corner reads a third copy under its own library name.
@@ -30,8 +39,8 @@ foreach {corner cell_lib macro_lib} [list \
   read_liberty -corner $corner $cell_lib
   read_liberty -corner $corner $macro_lib
 }
-read_db $eco_build/frozen.odb
-puts "kit_eco: read the frozen database, [llength [[ord::get_db_block] getInsts]] instances"
+read_db $source_db
+puts "kit_eco: read [file tail $source_db], [llength [[ord::get_db_block] getInsts]] instances"
 
 # Keep the flow's and the kit update's banned cells out, and time estimated wires with the updated layer RC
 set banned [read_lines $kit_update/dont_use.txt]
@@ -59,11 +68,41 @@ puts "kit_eco: $swapped banned instances swapped"
 # Nets that repair changes are then timed with the Liberty's wire load (EST-0027). Placement estimates made ahead of
 # the SPEF would serve them better, but repair_design then stops with EST-0104.
 foreach {corner name} {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95} {
-  read_spef -corner $corner $kit_update/cost/update/$name.spef
+  if {![file readable $spef_dir/$name.spef]} { error "kit_eco: no parasitics $spef_dir/$name.spef" }
+  read_spef -corner $corner $spef_dir/$name.spef
 }
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
+
+# Buffer each signal net that still misses slew once its driver is at its largest drive
+# In the second round of run u8, a nand3_4 drove one buffer 490 um away with 1.51 ns of slew at ss; neither upsizing nor
+# repair_design mended it on the extracted wire. A buffer on the driver's net takes the wire and the loads, and
+# place_new_buffers then puts it beside the driver and sizes it for the wire.
+proc buffer_slow_nets {report_path tag} {
+  report_check_types -max_slew -violators > $report_path
+  set channel [open $report_path r]
+  set miss_pins [regexp -all -line -inline {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\))} [read $channel]]
+  close $channel
+  set nets [dict create]
+  foreach pin_name [lsort -unique $miss_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    set driven 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { set driven 1 }
+    }
+    if {$driven} { dict set nets [get_full_name $net] $net }
+  }
+  dict for {name net} $nets {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name slew_buffer -net_name slew_net
+    puts "$tag: buffered $name, whose pins miss slew"
+  }
+  return [dict size $nets]
+}
 
 # Write setup and hold at every corner, and the electrical misses
 proc report_eco_timing {stage} {
@@ -105,11 +144,24 @@ upsize_miss_drivers $reports/sizing_electrical.txt $dont_use_names kit_eco
 # Buffer what sizing left, then repair setup with scan and test held off as in both sign-off modes
 # Setup is repaired by sizing and pin swaps alone. Changed nets have no parasitics in this session, so in run u2
 # a cloned gate was placed 435 um from its inputs, and the new wires cost 2.3 ns of setup once extracted.
-# The margins cover what this session's estimates miss. In run u6, on run g3's database, repair ended at +0.056 ns
-# on its own estimate with a margin of 0.05 ns, and the extracted ECO database missed by 0.064 ns on five tap-bank
-# endpoints (0.12 ns apart); repair_design without a margin left two pins 0.01 to 0.02 ns over the slew limit.
-repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# In run u6, one round on run g3's database ended at +0.056 ns on its own estimate with a margin of 0.05 ns, and the
+# extracted ECO database missed by 0.064 ns on five tap-bank endpoints (0.12 ns apart); repair_design left two pins
+# 0.01 to 0.02 ns over the slew limit. Run u7 sought the margins in one round instead (slew 20%, capacitance 15%,
+# setup 0.2 ns): repair_design then resized 133 cells and added 17 buffers, setup repair 84 more, and the detailed
+# route of the 653 changed nets began with 35,653 violations and still had 8,094 after eight passes, when it was
+# stopped. Round 2 therefore mends what round 1 leaves, on its own extraction, with small margins.
+# Pins are not swapped: a swap moves a net to another pin of its cell, where the read parasitics have no node, so
+# the session timed the net as if it had no wire. In run u8, round 2 swapped pins on 3 cells and resized 6, and
+# ended at +0.007 ns on its own estimate; the same 6 resizes alone on the same parasitics gave -0.018 ns, and the
+# extracted result -0.054 ns. A resize keeps the net's read parasitics.
+if {$round == 1} {
+  repair_design
+} else {
+  repair_design -slew_margin 5 -cap_margin 5
+  buffer_slow_nets $reports/slow_nets.txt kit_eco
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
 
 # Note which cells exist ahead of hold repair, to tell its buffers from those of repair_design
 set before_hold [dict create]
@@ -201,12 +253,20 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# Write the round's changes, then its database; round 1's database goes to extraction and to round 2
+write_text $reports/changes.txt [join [list "round $round" "cells_added $added" "cells_removed $removed" \
+  "cells_resized $resized" "cells_moved $moved" "nets_rerouted $rerouted" "banned_swapped $swapped"] \n]
+if {$round == 1} {
+  write_db $eco_build/$output.odb.tmp
+  file rename -force $eco_build/$output.odb.tmp $eco_build/$output.odb
+  puts "kit_eco: wrote $output.odb"
+  exit
+}
+
 # Write the database, DEF and netlist before any extraction, which drops the router's patches
 write_db $eco_build/kit_eco.odb.tmp
 write_def $eco_build/kit_eco.def
 write_verilog $eco_build/kit_eco.v
-write_text $reports/changes.txt [join [list "cells_added $added" "cells_removed $removed" "cells_resized $resized" \
-  "cells_moved $moved" "nets_rerouted $rerouted" "banned_swapped $swapped"] \n]
 
 # Stream the GDS from the kit's cell and SRAM layouts
 set kit_gds [list $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \

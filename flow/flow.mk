@@ -202,5 +202,5 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	echo "signoff: running the kit-update ECO and its sign-off"; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "signoff: eco-signoff FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory -j 3 eco-signoff || { echo "signoff: eco-signoff FAILED"; status=1; }; \
 	exit $$status

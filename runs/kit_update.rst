@@ -155,6 +155,14 @@ corner (``read_spef -corner``) and works as follows:
 The ECO's database is then extracted with the updated rules and timed as in u1
 (``build/qdm_slice_eco/timing.txt``).
 
+Since run u8 the ECO works in two rounds of the same script (``ECO_ROUND``). Round 1 does
+the above on the frozen database with the update's parasitics and writes
+``kit_eco_1.odb``, which is extracted with the updated rules and timed
+(``build/qdm_slice_eco/round_1``, table in ``timing_round_1.txt``). Round 2 reads
+``kit_eco_1.odb`` with that extraction, so that every kept wire is timed as it is, repairs
+the same way with margins of 5% on slew and capacitance and 0.05 ns on setup, locks every
+cell of round 1, and writes ``kit_eco.odb`` and its GDS. The script runs at 8 threads.
+
 ``make eco-check`` runs ``eco/check_kept.py`` on the instance placements of both
 databases: no instance of a banned cell, every macro at its frozen place and
 orientation, and at least 95% of the frozen standard cells (fill aside) at their frozen
