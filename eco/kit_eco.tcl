@@ -150,10 +150,11 @@ upsize_miss_drivers $reports/sizing_electrical.txt $dont_use_names kit_eco
 # setup 0.2 ns): repair_design then resized 133 cells and added 17 buffers, setup repair 84 more, and the detailed
 # route of the 653 changed nets began with 35,653 violations and still had 8,094 after eight passes, when it was
 # stopped. Round 2 therefore mends what round 1 leaves, on its own extraction, with small margins.
-# Pins are not swapped: a swap moves a net to another pin of its cell, where the read parasitics have no node, so
-# the session timed the net as if it had no wire. In run u8, round 2 swapped pins on 3 cells and resized 6, and
-# ended at +0.007 ns on its own estimate; the same 6 resizes alone on the same parasitics gave -0.018 ns, and the
-# extracted result -0.054 ns. A resize keeps the net's read parasitics.
+# Pins are not swapped, since a swapped pin may have no node in the read parasitics. In run u8, round 2 swapped
+# pins on 3 cells and resized 6, and ended at +0.007 ns on its own estimate; the same 6 resizes alone on the same
+# parasitics gave -0.018 ns, and the extracted result -0.054 ns. Without swaps (run u9), round 1 still ended
+# 0.105 ns above its extraction (+0.052 against -0.053 ns), a gap not traced to its cause; round 2, which changed
+# 3 cells and routed 6 nets again, came within 0.020 ns (+0.050 against +0.030 ns).
 if {$round == 1} {
   repair_design
 } else {

@@ -450,6 +450,74 @@ diode loads; that was not looked up. The ``eco`` target then stopped on the cost
 the kit-cost summaries that it did not list as prerequisites; it now does. No sign-off run
 was made on u5.
 
+Runs u6 to u8 on run g3's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run g3 is the signed database (``runs/closure_g3.rst``). What the update costs on it before
+any repair, timed by the ECO on the updated extraction (``kit_eco: before``):
+
+.. code-block:: text
+
+   ss setup_wns_ns -0.304 setup_tns_ns -2.341 hold_wns_ns 0.142 hold_tns_ns 0.000
+   tt setup_wns_ns 2.490 setup_tns_ns 0.000 hold_wns_ns 0.042 hold_tns_ns 0.000
+   ff setup_wns_ns 3.057 setup_tns_ns 0.000 hold_wns_ns 0.039 hold_tns_ns 0.000
+   electrical_misses 18
+
+Setup at ss falls from +0.116 ns (sign-off of g3) to -0.304 ns on 29 endpoints, 0.42 ns;
+18 pins miss slew at ss; hold stays met.
+
+- Run u6 (one round, setup margin 0.05 ns, ``closure_g3``): 7 cells added, 33 resized, 17
+  moved, 97 nets routed again. Extracted: setup -0.064 ns at ss on five tap-bank endpoints,
+  against +0.056 ns on the session's own estimate; two slew pins at ss. Its sign-off in the
+  release run of g3 failed on slack and electrical.
+- Run u7 (one round, commit 8328472: slew margin 20%, capacitance 15%, setup 0.2 ns):
+  ``repair_design`` found 177 slew misses with the margin, resized 133 cells and added 17
+  buffers; setup repair resized 84 more and ended at +0.009 ns on its estimate ("Unable to
+  repair all setup violations"). 25 cells added, 211 resized, 86 moved, 653 nets to route
+  again. The detailed route began with 35,653 violations (mostly met1 and met2 shorts) and
+  had 8,094 after eight passes in 75 minutes, against 12,459 to 17 in the repair stage of
+  g3 for 601 nets. It was stopped as not converging, and has no database.
+- Run u8 (two rounds, commit 03bd2f0 without the pin-swap and slow-net changes): round 1
+  repeated u6 at 8 threads (33 resized, 7 hold buffers, 97 nets; extracted setup -0.064 ns,
+  two slew pins). Round 2 on that extraction found the same two slew pins, on one net: a
+  ``nand3_4`` (the largest ``nand3``) drives one buffer 490 um away with 1.51 ns of slew;
+  neither the upsizing step nor ``repair_design`` changed it. Setup repair swapped pins on 3
+  cells and resized 6, and its table ended at +0.007 ns; the extracted result was -0.054 ns on
+  5 endpoints (``u_carrier.stage[1]`` to ``taps_flat[256]``). The same 6 resizes alone, on
+  the same parasitics in a session of their own, gave -0.018 ns: the resize keeps each net's
+  read parasitics (``report_net`` shows the same wire capacitance after ``replace_cell``),
+  so the rest of the gap is put down to the pin swaps, whose moved pins the read parasitics
+  do not name, and to the reroute. That cause is reasoned, not shown net by net. The ECO
+  now skips pin swaps and buffers a net whose slew its largest-drive driver cannot mend.
+  A trial of sizing alone on round 1's parasitics crashed (signal 11 in the global router's
+  callback, since the trial session had no incremental global route) and gave no figure.
+- Run u9 (two rounds, commit 03bd2f0; ``make -j3 eco``, 52 min): round 1 without pin swaps
+  resized 38 cells and added 7 hold buffers (7 added, 38 resized, 20 moved, 110 nets routed
+  again, from 1,302 router violations to none in seven passes, one antenna round on 2 nets);
+  its table ended at +0.052 ns and its extraction gave -0.053 ns on 2 endpoints, so the gap
+  of about 0.1 ns stayed without pin swaps and its cause is not known. Round 2 buffered the
+  slow ``nand3_4`` net, resized 2 cells (1 added, 2 resized, 1 moved, 6 nets routed again)
+  and ended at +0.050 ns; extracted, +0.030 ns. Timing of u9 on its own extraction with the
+  updated rules (``build/qdm_slice_eco/timing.txt``), against the update's cost on g3:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure (functional mode)
+       - g3 with the update, before the ECO
+       - u9
+     * - Setup at ss
+       - -0.304 ns, 29 endpoints
+       - +0.030 ns, none failing
+     * - Hold at ss, tt, ff
+       - +0.142, +0.042, +0.039 ns
+       - +0.145, +0.073, +0.054 ns
+     * - Slew, capacitance and fanout misses at ss
+       - 18, 0, 0
+       - 0, 0, 0
+
+  The shift mode gave +3.110 ns of setup at ss and the same hold and electrical figures.
+
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
