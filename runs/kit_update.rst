@@ -491,7 +491,7 @@ Setup at ss falls from +0.116 ns (sign-off of g3) to -0.304 ns on 29 endpoints, 
   now skips pin swaps and buffers a net whose slew its largest-drive driver cannot mend.
   A trial of sizing alone on round 1's parasitics crashed (signal 11 in the global router's
   callback, since the trial session had no incremental global route) and gave no figure.
-- Run u9 (two rounds, commit 03bd2f0; ``make -j3 eco``, 52 min): round 1 without pin swaps
+- Run u9 (two rounds, commit 03bd2f0; ``make -j3 eco``, 34 min to the timing table): round 1 without pin swaps
   resized 38 cells and added 7 hold buffers (7 added, 38 resized, 20 moved, 110 nets routed
   again, from 1,302 router violations to none in seven passes, one antenna round on 2 nets);
   its table ended at +0.052 ns and its extraction gave -0.053 ns on 2 endpoints, so the gap
