@@ -13,3 +13,18 @@ qdm_slice,setup_slack_ns,0.115852
 qdm_slice,synth_cells,69599
 qdm_slice,timed_endpoints,35793
 qdm_slice,wire_length_um,4.32867e+06
+qdm_slice_eco,bench_cycles_per_symbol,11
+qdm_slice_eco,cell_area_um2,653995
+qdm_slice_eco,core_area_um2,6.19323e+06
+qdm_slice_eco,die_area_um2,6.4101e+06
+qdm_slice_eco,excepted_endpoints,12286
+qdm_slice_eco,exceptions,16
+qdm_slice_eco,frozen_cells_displaced_pct,0.0147987
+qdm_slice_eco,hold_slack_ns,0.053773
+qdm_slice_eco,max_delays_ns,12.5
+qdm_slice_eco,period_ns,12.5
+qdm_slice_eco,power_mw,124.79
+qdm_slice_eco,setup_slack_ns,0.029647
+qdm_slice_eco,synth_cells,69599
+qdm_slice_eco,timed_endpoints,35793
+qdm_slice_eco,wire_length_um,4.3286e+06

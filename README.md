@@ -76,7 +76,7 @@ synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest t
 
 The project needs the installed sign-off command `signoff` (version 1.6 or later), which
 is the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
-OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its
+OpenROAD, OpenSTA (`sta`, for `make views-timing`), Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its
 Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 `$PDK_ROOT` with its SRAM macros, and the sky130hd platform files under `$FLOW_HOME`.
 
@@ -94,6 +94,8 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 | `make pin-orders` | the resampler and FEC pin orders in `doc/`, from the signed database (give `HANDOFF_RUN`, the run's name) |
 | `make views`, `make views-main`, `make views-eco` | hand-off views under `build/views/`: GDS, LEF abstract, Liberty models per corner, netlist, SPEF per corner and a self-contained SDC |
 | `make clock-insertion` | clock insertion delay at each corner, from the views' SPEF |
+| `make views-timing`, `make views-timing-main` | worst setup and hold of each view set at each corner, read by OpenSTA from the views alone (netlist, SPEF, self-contained SDC) |
+| `make eco`, `make eco-signoff` | the kit-update ECO on the frozen database in two rounds (`build/qdm_slice_eco/`), then its sign-off and own checks (`eco-check`, `eco-check-faults`, `eco-hold-share`, `eco-banned-cells`, `kit-update-faults`) |
 | `scripts/layout_picture.sh`, `scripts/placement_picture.sh` | the layout picture and the placement picture with the SRAM interface cells and clock gates |
 
 `build/` holds every result and is rebuilt from the committed files. A flow stage reruns
