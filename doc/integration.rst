@@ -6,9 +6,9 @@ eight 512x32 SRAMs inside, routed on met1 to met4 and fed by met5 straps. It tak
 the polyphase resampler at its west edge, hands decisions to the FEC decoder at its east
 edge, and is configured over AHB-Lite at its south edge. This guide tells you how to place
 it, connect it and close timing to it. Every figure below names the run that made it. Run
-g3 is the signed layout: one ``make signoff`` in a clean clone gave SIGNOFF PASS for
-``qdm_slice``. The kit update then re-closes it by ECO (section Kit update), and section Open
-items says what stands open.
+g3 is the signed layout of the frozen design, and run u9 is its re-closure by ECO on the
+kit update (section Kit update). The ECO database, ``qdm_slice_eco``, is the one handed over
+under the updated kit; its pins, outline and supplies are run g3's.
 
 Outline and placement
 ---------------------
@@ -324,35 +324,66 @@ Kit update
 
 The kit update bans 27 cell types (delay buffers, drive-1 clock buffers and inverters, and
 the 2111 gates) and raises the capacitance of met1 to met3 by 10% in the layer RC and the
-extraction rules. The final database of run f3 holds none of the banned cells (``make
-banned-cells``). The layout of run f3 was extracted with the kit's rules from before the
-update.
+extraction rules. The final database of run g3 holds none of the banned cells (``make
+banned-cells``). It was signed off with the kit's rules from before the update; with the
+updated rules its setup at ss falls from +0.116 ns to -0.304 ns on 29 endpoints, and 18 pins
+miss slew at ss (``make kit-cost``, recorded in the runs folder).
 
-The ECO that brings the layout onto the kit update had not been run when this guide was
-written. Its run record, with what it changed, will be in the runs folder, and ``make
-views-eco`` builds its views with the updated extraction rules.
+Run u9 re-closes it by ECO on the frozen database (``make eco``, in ``build/qdm_slice_eco``),
+in two rounds that each route only the nets they change, every other wire kept:
 
-Open items
-----------
+- Round 1, on the update's parasitics: 7 hold buffers added, 38 cells resized, 20 moved and
+  110 nets routed again.
+- Round 2, on round 1's own extraction: one buffer added on a net whose ``nand3_4`` driver
+  could not mend its slew, 2 cells resized, 1 moved and 6 nets routed again.
 
-The sign-off of run f3 leaves four checks open, each with its figure in the project's
-pending list. Setup is met at every corner, and DRC, LVS, IR drop and the function checks
-pass.
+No macro moved, and 141,883 of the 141,904 frozen standard cells stand where they were
+(99.99%, ``make eco-check``). The ports, pins, pin order and outline are those of run g3
+(sign-off's ``frozen`` check), so the pin order documents, the outline, the supplies and the
+met5 straps above hold for the ECO database unchanged. Its sign-off with the updated rules
+(``make eco-signoff``) gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Open item, run f3
-   * - slack
-     - hold misses by 0.122 ns at tt on one scan link, into ``ss_write_data[9]``
-   * - clocks
-     - clock-pin slew reaches 589 ps at tt against 150 ps, and the block's port registers
-       spread by up to 0.953 ns from the mean arrival at ss
-   * - electrical
-     - 167 slew and 17 capacitance misses at ss
-   * - antenna
-     - one net into SRAM 5
+   * - Figure
+     - Run g3, kit's rules
+     - Run u9, updated rules
+   * - Setup at ss
+     - +0.116 ns
+     - +0.030 ns
+   * - Hold, worst corner
+     - +0.045 ns at ff
+     - +0.054 ns at ff
+   * - Port skew at ss, ``core_clk``
+     - 0.351 ns
+     - 0.382 ns
+   * - Clock-pin slew at tt
+     - 129.3 ps
+     - 133.5 ps
+   * - Total power (estimate)
+     - 123.1 mW
+     - 124.8 mW
+   * - Static IR drop, ``VDD`` and ``VSS`` (estimate)
+     - 0.42%, 0.40%
+     - 0.43%, 0.41%
+   * - Hold buffers
+     - 1.10% of cell area
+     - 1.12% of cell area (648)
+
+The clock tree is the same cell for cell, since the ECO leaves clock cells alone; the
+insertion delays in section Clocks were measured on run g3 with the kit's rules, and the
+ECO's views carry the updated ones.
+
+Open items
+----------
+
+Run g3's ``qdm_slice`` and run u9's ``qdm_slice_eco`` each passed every check of their
+sign-off in the working build, and the project's pending list is empty. The release run,
+one ``make signoff`` from a clean checkout that builds and signs off both databases, is
+recorded in the runs folder and in the README, which says which database is handed over.
+The SRAM has a typical view only, so every timing path through an SRAM and every power and
+IR figure that includes the SRAMs is an estimate.
 
 Hand-off views
 --------------
@@ -396,6 +427,10 @@ hold +0.130 ns, a removal path) and its worst hold at tt and ff (+0.092 and +0.0
 Worst setup at tt and ff, on the input ``rs_q[3]``, reads 7 and 11 ps below sign-off's
 (+2.531 and +3.079 ns), because one reference register serves all three corners in the
 SDC, where sign-off counts the budget from the mean arrival at each corner.
+
+The ECO's views (run u9) behave the same way: their SPEF files equal sign-off's with the
+updated rules, past the date, and ``make views-timing`` gives sign-off's setup at ss
+(+0.030 ns) and its hold at tt and ff (+0.073 and +0.054 ns).
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded,
 from constraints that hold only the clocks, the case analysis and the exceptions. The

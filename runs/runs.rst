@@ -234,6 +234,36 @@ cell area leaves out taps and the macros.
      - 0 antenna nets, DRC clean; 2 slew pins over at ss
      - 653,970
      - ``closure_g3``
+   * - u7
+     - g3's final database, ECO of 8328472
+     - One round with margins (slew 20%, capacitance 15%, setup 0.2 ns): 25 added, 211 resized, 86 moved, 653 nets; detailed route stalled (35,653 to 8,094 violations in eight passes) and was stopped
+     - +0.009 (session estimate only)
+     -
+     -
+     -
+     - no database
+     -
+     - ``kit_update``
+   * - u8
+     - g3's final database, two-round ECO of 03bd2f0 with pin swaps
+     - Round 1 as u6; round 2 swapped pins on 3 cells and resized 6 (19 nets); the slow ``nand3_4`` net was left
+     - -0.054 (updated rules, own extraction)
+     - -0.120
+     - +0.054 ff
+     - none reported
+     - 2 slew pins over at ss
+     -
+     - ``kit_update``
+   * - u9
+     - g3's final database, two-round ECO of 03bd2f0
+     - Round 1: 7 added, 38 resized, 20 moved, 110 nets; round 2: 1 added, 2 resized, 1 moved, 6 nets; every check of its sign-off passed (the two pending rows then removed)
+     - +0.030 (updated rules, sign-off)
+     - 0
+     - +0.054 ff, +0.073 tt, +0.313 ss (sign-off)
+     - none reported
+     - 0 router violations, DRC and LVS clean, 0 antenna nets, no slew or capacitance miss
+     - 653,995
+     - ``kit_update``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
