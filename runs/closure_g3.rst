@@ -108,20 +108,15 @@ and ``runs/signoff.csv`` has no ``qdm_slice_eco`` row yet. Its own checks passed
 standard cells in place, 99.99%), ``eco-check-faults``, ``eco-hold-share`` and
 ``eco-banned-cells``.
 
-Run u7 (commit 8328472) repairs setup to a 0.2 ns margin and slew and capacitance with
-margins. Its session's setup repair ended at +0.009 ns on its own estimate with 211 cells
-resized, 25 added, 86 moved and 653 nets to route again; it was still routing when this
-record was written, and has no extraction or sign-off.
+Run u7 (commit 8328472) repaired setup to a 0.2 ns margin and slew and capacitance with
+margins in one round; its detailed route of 653 changed nets stalled and was stopped. Runs
+u8 and u9 moved the ECO to two rounds, the second on the first round's own extraction; u9
+passed every check of its sign-off. Both are recorded in ``runs/kit_update.rst``.
 
 Not run or not renewed
 ----------------------
 
-- ``doc/integration.rst`` still gives run f3's figures (outline, insertion delay, power,
-  IR drop, open items); it has not been renewed for g3. The pin orders in ``doc/`` were
-  regenerated from g3's final database (``make pin-orders``). ``make views-main`` and
-  ``make clock-insertion`` were started on g3 in the working build; their output was not
-  read into the notes.
-- No ``signoff run`` has been made on u7, and ``runs/signoff.csv`` has no ``qdm_slice_eco``
-  row: the first ECO sign-off that is to count needs ``ECO_SIGNOFF_FLAGS=--record``.
-- The release run's ECO and the working build's u6 are the same ECO (same commit and
+- ``doc/integration.rst`` now gives run g3's figures (insertion delay, port spread, power,
+  IR drop) and run u9's; the pin orders in ``doc/`` come from g3's final database.
+- The release run's ECO (u6) and the working build's u6 are the same ECO (same commit and
   database); their figures were not compared file by file.
