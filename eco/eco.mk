@@ -15,7 +15,7 @@ ECO_TARGETS := kit-update kit-update-faults kit-cost eco eco-check eco-check-fau
   $(KIT_UPDATE)/kit_update.txt
 $(ECO_TARGETS): SHELL := /bin/bash
 $(ECO_TARGETS): .SHELLFLAGS := -o pipefail -ec
-.PHONY: kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff eco-hold-share eco-banned-cells
+.PHONY: kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff eco-hold-share eco-banned-cells eco-scan-shift
 
 # Kit update views, written from the installed kit
 kit-update: $(KIT_UPDATE)/kit_update.txt
@@ -140,3 +140,7 @@ eco-signoff: eco $(ECO_BUILD)/frozen_synth.v
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Scan shift through every chain on the ECO's netlist, with the frozen run's chain report (the ECO adds no flop)
+eco-scan-shift: $(ECO_DB)
+	SCAN_SHIFT_OUT=$(ECO_BUILD)/scan_shift scripts/check_scan_shift.sh $(ECO_BUILD)/kit_eco.v $(FLOW_RESULTS)/reports/scan_chains.txt
