@@ -11,23 +11,21 @@ slave at 50 MHz.
 
 ![Placement of run g3 after the clock tree (the same database as run g2's): SRAM interface cells in red against the macros, clock gates in green](runs/placement.png)
 
-**`qdm_slice` is signed off** in run g3: one `make signoff` in a clean clone with an empty
-`build/` gave `SIGNOFF PASS qdm_slice: 29 passed` (stages to the route from commit 75ed8a8,
-sign-off step at commit dc0f259, whose later changes touch no stage input; see
-`runs/closure_g3.rst`), and every own check of the main database passed (`xcheck`, `loops`,
-`check-floorplan`, `hold-share`, `banned-cells`, `scan-shift`, `own-faults`). This is the
-database handed over. The repair stage now repairs on sign-off's extraction and routes only
-the nets it changed, every other wire kept; its hold repair now sees the shift paths.
+**Release 1.0 is declared.** One `make signoff` from a fresh clone with an empty `build/`
+(run r1, `runs/release.rst`, at the flow of commit c917583; later commits add documents and
+`make eco-scan-shift` only) built every stage and the kit-update ECO and gave
+`SIGNOFF PASS qdm_slice: 29 passed` and `SIGNOFF PASS qdm_slice_eco: 30 passed`, with every
+own check of both databases passing. Its databases equal runs g3 and u9 byte for byte.
 
-**`qdm_slice_eco` is not signed off.** The kit-update ECO on g3's database (run u6) left
-setup -0.064 ns at ss on five tap-bank endpoints and two pins 0.02 ns over the slew limit at
-ss; the release run's `make eco-signoff` gave SIGNOFF FAIL on slack and electrical, and could
-not run size, equivalence and gate simulation (the target did not build `frozen_synth.v`;
-fixed since) or the record check (no `qdm_slice_eco` row in `runs/signoff.csv` yet). Its own
-checks passed (99.99% of frozen cells in place, no banned instance). Run u7 raises the ECO's
-setup margin to 0.2 ns; it has not finished and has no sign-off. Release 1.0 is therefore
-not declared: it needs both databases signed off. The integration notes
-(`doc/integration.rst`) still give run f3's figures and are not yet renewed for g3.
+**`qdm_slice`** (run g3) is the frozen design's signed database. **`qdm_slice_eco`** (run
+u9) is the same design re-closed by ECO on the kit owner's update (27 cells banned, met1 to
+met3 capacitance +10%), in two rounds on the frozen database (round 1: 7 cells added, 38 resized,
+20 moved, 110 nets routed again; round 2, on round 1's extraction: 1 added, 2 resized, 1
+moved, 6 nets), with 99.99% of the frozen standard cells in place and ports, pins and
+outline kept. **The ECO database is the one handed over** under the updated kit; g3's stays
+the reference of the frozen design. Nothing stands open in `signoff/pending`. The
+integration notes (`doc/integration.rst`) give g3's and u9's figures, and the pin orders in
+`doc/` come from g3's database, which the ECO keeps.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
 1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
@@ -38,35 +36,35 @@ a goal of the specification's limits and given to the floorplan script as it is.
 
 ## Targets and results
 
-Run f3 (RTL of 76859cc, flow of e17010c) was the first full sign-off (SIGNOFF OPEN). Run g3
-(RTL of 1da179d, flow of ce1e882, sign-off 1.6d) is the signed database: its column gives
-the full `signoff run` of the working build (`build/signoff/qdm_slice/report.json`), whose
-figures the release run's record check found within 2%, and the own checks. Run u6 is the
-kit-update ECO on g3's database, timed with the updated rules by `make eco` and signed off
-in the release run.
+Run f3 (RTL of 76859cc) was the first full sign-off (SIGNOFF OPEN). Run g3 (RTL of 1da179d,
+flow of ce1e882, sign-off 1.6d) is the signed frozen database, and run u9 (ECO of commit
+03bd2f0 on g3) the signed ECO database. Their columns give the full `signoff run` of the
+working build (`build/signoff/qdm_slice/report.json` and
+`build/qdm_slice_eco/signoff/report.json`), recorded with `--record` in `runs/signoff.csv`,
+and the own checks; the release run's record check compares its figures with them.
 
-| Target | Limit | Run f3 | Run g3 (signed) | ECO u6 on g3 |
+| Target | Limit | Run f3 | Run g3 (`qdm_slice`) | Run u9 (`qdm_slice_eco`, updated rules) |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | +0.099 ns | +0.116 ns | -0.064 ns on 5 endpoints (sign-off); the update cost 0.42 ns |
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | +0.099 ns | +0.116 ns | +0.030 ns (the update alone cost 0.42 ns: -0.304 ns on g3) |
 | Fabric clock | 20 ns, 0.6 ns uncertainty | met | met | met |
-| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.122 ns at tt on one scan link | +0.045 ns at ff, +0.101 ns at tt, +0.331 ns at ss | +0.054 ns (sign-off) |
-| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps, 0.953 ns | 129.3 ps, 0.351 ns | 133.5 ps, 0.383 ns (sign-off) |
-| Slew and capacitance | Liberty and SDC | 167 slew, 17 capacitance misses | none at any corner | 2 slew pins over at ss (1.522 ns against 1.5) |
-| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | sdc and constrained pass | sdc and constrained pass | as g3's SDC |
-| Scan shift | 25 MHz, 8 chains | every chain shifts | every chain shifts (`make scan-shift`) | not run |
+| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.122 ns at tt on one scan link | +0.045 ns at ff, +0.101 ns at tt, +0.331 ns at ss | +0.054 ns at ff, +0.073 ns at tt, +0.313 ns at ss |
+| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps, 0.953 ns | 129.3 ps, 0.351 ns | 133.5 ps, 0.382 ns |
+| Slew and capacitance | Liberty and SDC | 167 slew, 17 capacitance misses | none at any corner | none at any corner |
+| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass |
+| Scan shift | 25 MHz, 8 chains | every chain shifts | every chain shifts (`make scan-shift`) | every chain shifts on the ECO's netlist (`make eco-scan-shift`, run beside the release run) |
 | Outline | die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um | the same die, 46.04% starting utilization | ports, pins, pin order and outline kept (sign-off `frozen`) |
-| Throughput | at most 11 cycles per symbol | 11 | 11 (sign-off bench) | 11 |
+| Throughput | at most 11 cycles per symbol | 11 | 11 (sign-off bench) | 11 (sign-off bench) |
 | Restore from the command register | at most 12 cycles | 7 (`make loops`) | 7 (`make loops`) | RTL unchanged |
-| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized | 69,599 synthesized at `NUM_CMAC` = 6 | same netlist plus 7 cells |
-| Mutants, coverage | 85%, 70% in control; 90% | pass | 96.7% and 90%; 100% lines, 99.85% branches | RTL unchanged |
-| Hold buffers | under 8% of cell area | 0.98% | 1.10% (640 buffers) | pass (`eco-hold-share`) |
-| Banned cells of the kit update | none | none | none (`make banned-cells`) | none (`eco-check`) |
-| Frozen cells in place | 95% | | | 99.99% (141,887 of 141,904) |
-| Routing layers | met1 to met4 | pass | pass, 0 router violations | pass (sign-off) |
-| IR drop | 3% per rail | 0.41% | 0.42% (estimate, SRAM view typical only) | 0.43% (sign-off, estimate) |
-| Power | | 121.6 mW | 123.1 mW (estimate, 3 mW per SRAM assumed) | 124.8 mW (sign-off, estimate) |
-| DRC, LVS | clean | clean | clean (236 rules; SRAMs as black boxes) | clean (sign-off) |
-| Antennas | none | 1 net | none | none (sign-off) |
+| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized | 69,599 synthesized at `NUM_CMAC` = 6 | the same netlist plus 8 cells |
+| Mutants, coverage | 85%, 70% in control; 90% | pass | 96.7% and 90%; 100% lines, 99.85% branches | pass (sign-off) |
+| Hold buffers | under 8% of cell area | 0.98% | 1.10% (640 buffers) | 1.12% (648, `eco-hold-share`) |
+| Banned cells of the kit update | none | none | none (`make banned-cells`) | none (`eco-check`, `eco-banned-cells`) |
+| Frozen cells in place | 95% | | | 99.99% (141,883 of 141,904, `eco-check`) |
+| Routing layers | met1 to met4 | pass | pass, 0 router violations | pass, 0 router violations |
+| IR drop | 3% per rail | 0.41% | 0.42% (estimate, SRAM view typical only) | 0.43% (estimate) |
+| Power | | 121.6 mW | 123.1 mW (estimate, 3 mW per SRAM assumed) | 124.8 mW (estimate) |
+| DRC, LVS | clean | clean | clean (236 rules; SRAMs as black boxes) | clean |
+| Antennas | none | 1 net | none | none |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
 synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest the plan
@@ -89,13 +87,13 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/qdm_slice/` |
 | `make cts`, `make grt`, `make route`, `make finish` | back-end stages to `6_final.odb` and its GDS |
 | `make repair` | post-route repair of the routed database (`5_repair.odb`) on sign-off's extraction at ss, tt and ff, routing only the nets it changes (62 min in run g3) |
-| `make signoff` | every stage, then `signoff run` in full and every own check, then the kit-update ECO with its sign-off and own checks (`make eco-signoff`); the main part took 5 h 0 min from an empty `build/` at 8 threads in run f3, and run g2's clean checkout reached the routed database in 3 h 7 min; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage, then `signoff run` in full and every own check, then the kit-update ECO with its sign-off and own checks (`make eco-signoff`); 5 h 24 min in all from an empty `build/` in release run r1; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make xcheck`, `make loops`, `make check-floorplan`, `make banned-cells`, `make hold-share`, `make scan-shift` | the project's own checks one at a time |
 | `make pin-orders` | the resampler and FEC pin orders in `doc/`, from the signed database (give `HANDOFF_RUN`, the run's name) |
 | `make views`, `make views-main`, `make views-eco` | hand-off views under `build/views/`: GDS, LEF abstract, Liberty models per corner, netlist, SPEF per corner and a self-contained SDC |
 | `make clock-insertion` | clock insertion delay at each corner, from the views' SPEF |
 | `make views-timing`, `make views-timing-main` | worst setup and hold of each view set at each corner, read by OpenSTA from the views alone (netlist, SPEF, self-contained SDC) |
-| `make eco`, `make eco-signoff` | the kit-update ECO on the frozen database in two rounds (`build/qdm_slice_eco/`), then its sign-off and own checks (`eco-check`, `eco-check-faults`, `eco-hold-share`, `eco-banned-cells`, `kit-update-faults`) |
+| `make eco`, `make eco-signoff` | the kit-update ECO on the frozen database in two rounds (`build/qdm_slice_eco/`), then its sign-off and own checks (`eco-check`, `eco-check-faults`, `eco-hold-share`, `eco-banned-cells`, `kit-update-faults`); `make eco-scan-shift` shifts every chain of the ECO's netlist |
 | `scripts/layout_picture.sh`, `scripts/placement_picture.sh` | the layout picture and the placement picture with the SRAM interface cells and clock gates |
 
 `build/` holds every result and is rebuilt from the committed files. A flow stage reruns
