@@ -264,6 +264,16 @@ cell area leaves out taps and the macros.
      - 0 router violations, DRC and LVS clean, 0 antenna nets, no slew or capacitance miss
      - 653,995
      - ``kit_update``
+   * - r1
+     - b75d356 to c917583 (no flow-stage input changed), fresh clone
+     - Release run: one ``make signoff`` from an empty ``build/``; SIGNOFF PASS for ``qdm_slice`` and ``qdm_slice_eco``, every own check passed; databases equal to g3 and u9
+     - +0.116; +0.030 (ECO)
+     - 0
+     - +0.045; +0.054 (ECO)
+     - none reported
+     - DRC and LVS clean, 0 antenna nets (both)
+     - 653,712; 653,995
+     - ``release``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.
