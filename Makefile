@@ -9,7 +9,7 @@ CONFIG := signoff/qdm_slice.toml
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: test bench functional xcheck loops sincos check-floorplan
+.PHONY: test bench functional xcheck loops sincos check-floorplan power-sources
 
 # Continuous integration: function, own checks and the flow through placement
 test:
@@ -39,4 +39,10 @@ sincos:
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Feed points of the power grid for the sign-off configurations, printed for pasting into signoff/*.toml
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl
+
 include eco/eco.mk
+include eco/power.mk
+include eco/gating.mk

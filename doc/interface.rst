@@ -371,4 +371,16 @@ Test mode
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are 1 and
 each clock runs at 25 MHz. ``test_mode`` bypasses the core reset synchronizer, so
-``core_rst_n`` resets the core domain directly. ``scan_en`` enables every clock gate.
+``core_rst_n`` resets the core domain directly. ``scan_en`` enables every clock gate,
+including, from release 1.1, the gates of the state store's macro clocks.
+
+State store clocks
+------------------
+
+From release 1.1 the state store's macro clocks run only around an access (see the
+specification, section State store clocks). Nothing changes at the ports or in the
+registers: read data, the restore latency, the register map and every port's timing are
+those of release 1.0. A macro port is clocked at the edges where it is selected, at the
+one edge after its last selected edge, at every edge that the core domain is in reset
+ahead of (with ``core_rst_n`` low, and up to edge 2 after it rises), and at every edge
+while ``scan_en`` is high.

@@ -447,6 +447,34 @@ most phase steps between 4 and 45 degrees fell back to blind acquisition. The
 channelizer must therefore resume each channel at the carrier phase it had when the
 slice left it.
 
+State store clocks
+^^^^^^^^^^^^^^^^^^
+
+From release 1.1 each port of each macro gets the core clock through its own clock gate,
+placed beside the port's clock pin. A port is selected at an edge when its chip select
+(``csb0`` or ``csb1``) is low at that edge. The port's clock pin sees a core clock edge
+
+- at every edge where the port is selected,
+- at the one edge after the port's last selected edge, which samples the select high and
+  closes the port,
+- at every edge that the core domain is in reset ahead of, which closes a port whose
+  access a core reset cut short, and
+- at every edge while ``scan_en`` is high.
+
+At any other edge the pin stays low. A port held low after a selected edge keeps its word
+line on, which the macro's views do not model, so the closing edge is never left out.
+In a channel change that restores a valid entry, port 1 of every macro is clocked at
+edges 1 to 5. In a change that saves, port 0 is clocked at edges 4 to 8. A change to an
+entry that was never saved clocks no port 1, and a change that does not save clocks no
+port 0. The workload selects neither port, so no macro clock runs after reset.
+
+The enable of each port 1 gate comes from the read select of the controller, in the
+cycle of the command for row 0, and from the capture register for the closing edge. The
+enable of each port 0 gate comes from the registered write select and from a copy of it
+one edge later. Read data, the restore latency of 7 cycles, the carrier loop of 11
+cycles and the register map are those of release 1.0, and the ports are unchanged. In
+release 1.0 both clock pins of every macro run at every edge.
+
 Hold
 ^^^^
 

@@ -18,8 +18,9 @@ $(ECO_TARGETS): .SHELLFLAGS := -o pipefail -ec
 .PHONY: kit-update kit-update-faults kit-cost eco eco-check eco-check-faults eco-signoff eco-hold-share eco-banned-cells eco-scan-shift
 
 # Kit update views, written from the installed kit
+INPUTS_kit_update = $(KIT_INPUTS)
 kit-update: $(KIT_UPDATE)/kit_update.txt
-$(KIT_UPDATE)/kit_update.txt: $(KIT_INPUTS)
+$(KIT_UPDATE)/kit_update.txt: $(FLOW_STAMPS)/kit_update.md5
 	$(PYTHON) scripts/kit_update.py --out $(KIT_UPDATE)
 
 # The update script stops on each planted bad input
@@ -50,8 +51,8 @@ $(ECO_FROZEN) $(ECO_BUILD)/frozen_synth.v:
 	mv $@.tmp $@
 
 # Parasitics and timing of one database, one session for each corner and for each mode at that corner
-# The database is a prerequisite of its SPEF: with it only ordered before, a new frozen database kept the cost
-# parasitics of the one before, and the ECO read them.
+# Each corner reruns when the content of its inputs changes: the database, the rules, the scripts and the
+# constraints, hashed into a stamp named after the set (the fifth argument).
 ECO_RC_ss_100C_1v60 := max
 ECO_RC_tt_025C_1v80 := nom
 ECO_RC_ff_n40C_1v95 := min
@@ -59,24 +60,27 @@ ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ECO_MODES := func shift
 KIT_UPDATED_RULES := $(KIT_UPDATE)/rules.openrcx.sky130A
 eco_summaries = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(1)/$(mode)_$(corner).txt))
+ECO_TIMING_SCRIPTS := eco/parasitics.tcl eco/corner_timing.tcl constraints/qdm_slice.func.sdc constraints/qdm_slice.shift.sdc
 
 define ECO_TIMING_SET
-$(1)/%.spef: eco/parasitics.tcl $(2) $(4)
+$(foreach corner,$(ECO_CORNERS),$(eval INPUTS_$(5)_$(corner) = $(ECO_TIMING_SCRIPTS) $(2) $(3).$(ECO_RC_$(corner)).calibre $(4)))
+$(foreach corner,$(ECO_CORNERS),$(FLOW_STAMPS)/$(5)_$(corner).md5): $(2) $(4)
+$(1)/%.spef: $(FLOW_STAMPS)/$(5)_%.md5
 	@mkdir -p $$(@D)
 	RC_DATABASE=$(2) RC_RULES=$(3).$$(ECO_RC_$$*).calibre RC_SPEF=$$@ $$(OPENROAD) eco/parasitics.tcl > $$(@:.spef=.log) 2>&1
-$(1)/func_%.txt: eco/corner_timing.tcl $(1)/%.spef
-	TIMING_DATABASE=$(2) TIMING_SPEF=$(1)/$$*.spef TIMING_CORNER=$$* TIMING_MODE=func TIMING_OUT=$$@ \
-	  $$(OPENROAD) eco/corner_timing.tcl > $$(@:.txt=.log) 2>&1
-$(1)/shift_%.txt: eco/corner_timing.tcl $(1)/%.spef
-	TIMING_DATABASE=$(2) TIMING_SPEF=$(1)/$$*.spef TIMING_CORNER=$$* TIMING_MODE=shift TIMING_OUT=$$@ \
-	  $$(OPENROAD) eco/corner_timing.tcl > $$(@:.txt=.log) 2>&1
+	for mode in $(ECO_MODES); do \
+	  TIMING_DATABASE=$(2) TIMING_SPEF=$$@ TIMING_CORNER=$$* TIMING_MODE=$$$$mode TIMING_OUT=$(1)/$$$${mode}_$$*.txt \
+	    $$(OPENROAD) eco/corner_timing.tcl > $(1)/$$$${mode}_$$*.log 2>&1; \
+	done
+$(1)/func_%.txt $(1)/shift_%.txt: $(1)/%.spef
+	@test -f $$@ || { echo "eco: $$@ was not written"; exit 1; }
 .SECONDARY: $(foreach corner,$(ECO_CORNERS),$(1)/$(corner).spef)
 endef
 
 # Cost of the update on the frozen database, with the kit's and the updated rules
 KIT_COST := $(KIT_UPDATE)/cost
-$(eval $(call ECO_TIMING_SET,$(KIT_COST)/kit,$(ECO_FROZEN),$(KIT_RULES),))
-$(eval $(call ECO_TIMING_SET,$(KIT_COST)/update,$(ECO_FROZEN),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt))
+$(eval $(call ECO_TIMING_SET,$(KIT_COST)/kit,$(ECO_FROZEN),$(KIT_RULES),,eco_rc_cost_kit))
+$(eval $(call ECO_TIMING_SET,$(KIT_COST)/update,$(ECO_FROZEN),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt,eco_rc_cost_update))
 kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)/update)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/kit $(KIT_COST)/update | tee $(KIT_COST)/cost.txt
 
@@ -85,7 +89,9 @@ kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)
 ECO_DB := $(ECO_BUILD)/kit_eco.odb
 ECO_ROUND_1 := $(ECO_BUILD)/kit_eco_1.odb
 ECO_ANTENNA_ROUNDS ?= 2
-ECO_SCRIPTS := eco/kit_eco.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl $(KIT_UPDATE)/kit_update.txt
+ECO_SCRIPTS := eco/kit_eco.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl flow/lib/openroad.tcl $(FLOW_COMMON) \
+  $(FLOW_VIEWS)/$(SRAM).lef $(FLOW_VIEWS)/$(SRAM).lib $(FLOW_VIEWS)/$(SRAM).second.lib $(FLOW_BUILD)/flow/dont_use.txt \
+  $(KIT_UPDATE)/kit_update.txt $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/setRC.tcl
 define eco_round
 	rm -f $(ECO_BUILD)/reports/round_$(1)/access.txt
 	for attempt in 1 2 3 4; do \
@@ -96,12 +102,16 @@ define eco_round
 	  echo "eco: round $(1), attempt $$attempt met pins without access point, starting again"; \
 	done; exit 1
 endef
-$(ECO_ROUND_1): $(ECO_SCRIPTS) $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef) | $(ECO_FROZEN)
+INPUTS_eco_round_1 = $(ECO_SCRIPTS) $(ECO_FROZEN) $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef)
+$(FLOW_STAMPS)/eco_round_1.md5: $(KIT_UPDATE)/kit_update.txt $(ECO_FROZEN) $(foreach corner,$(ECO_CORNERS),$(KIT_COST)/update/$(corner).spef)
+$(ECO_ROUND_1): $(FLOW_STAMPS)/eco_round_1.md5
 	$(call eco_round,1)
-$(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/round_1,$(ECO_ROUND_1),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_ROUND_1)))
-$(ECO_DB): $(ECO_SCRIPTS) $(ECO_ROUND_1) $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/round_1/$(corner).spef)
+$(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/round_1,$(ECO_ROUND_1),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt,eco_rc_round_1))
+INPUTS_eco_round_2 = $(ECO_SCRIPTS) $(ECO_ROUND_1) $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/round_1/$(corner).spef)
+$(FLOW_STAMPS)/eco_round_2.md5: $(KIT_UPDATE)/kit_update.txt $(ECO_ROUND_1) $(foreach corner,$(ECO_CORNERS),$(ECO_BUILD)/round_1/$(corner).spef)
+$(ECO_DB): $(FLOW_STAMPS)/eco_round_2.md5
 	$(call eco_round,2)
-$(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt $(ECO_DB)))
+$(eval $(call ECO_TIMING_SET,$(ECO_BUILD)/timing,$(ECO_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt,eco_rc_final))
 eco: $(call eco_summaries,$(ECO_BUILD)/timing) $(call eco_summaries,$(ECO_BUILD)/round_1) $(call eco_summaries,$(KIT_COST)/update)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/round_1 | tee $(ECO_BUILD)/timing_round_1.txt
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt

@@ -13,6 +13,12 @@ ECO_GDS ?= $(ECO_RESULTS)/kit_eco.gds
 ECO_NETLIST ?= $(ECO_RESULTS)/kit_eco.v
 ECO_RULES ?= $(FLOW_BUILD)/kit_update/rules.openrcx.sky130A
 
+# The power ECO database, under the same rules
+POWER_RESULTS ?= $(FLOW_BUILD)/qdm_slice_power
+POWER_ODB ?= $(POWER_RESULTS)/power_eco.odb
+POWER_GDS ?= $(POWER_RESULTS)/power_eco.gds
+POWER_NETLIST ?= $(POWER_RESULTS)/power_eco.v
+
 VIEWS_KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEWS_DIR := $(FLOW_BUILD)/views
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
@@ -23,7 +29,7 @@ RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
 VIEWS_SCRIPT := scripts/write_views.tcl
 
-.PHONY: pin-orders views views-main views-eco clock-insertion views-timing views-timing-main
+.PHONY: pin-orders views views-main views-eco views-power clock-insertion views-timing views-timing-main
 
 # Pin orders of the west and east edges, written into doc/
 pin-orders:
@@ -86,21 +92,30 @@ endef
 
 $(eval $(call view_set,qdm_slice,$(HANDOFF_ODB),$(HANDOFF_GDS),$(HANDOFF_NETLIST),the signed database comes from make finish,$(VIEWS_KIT_RULES)))
 $(eval $(call view_set,qdm_slice_eco,$(ECO_ODB),$(ECO_GDS),$(ECO_NETLIST),the kit-update ECO has not written it (set ECO_ODB ECO_GDS ECO_NETLIST to its files),$(ECO_RULES)))
+$(eval $(call view_set,qdm_slice_power,$(POWER_ODB),$(POWER_GDS),$(POWER_NETLIST),the power ECO has not written it (make power-eco),$(ECO_RULES)))
+VIEW_SETS := qdm_slice qdm_slice_eco qdm_slice_power
 
-# The main set is built first; the ECO's set then stops with a message while its database is missing
-views: views-main views-eco
+# The main set is built first; each ECO's set then stops with a message while its database is missing
+views: views-main views-eco views-power
 views-main: $(qdm_slice_VIEWS)
 views-eco: $(qdm_slice_eco_INPUTS) $(qdm_slice_eco_VIEWS)
+views-power: $(qdm_slice_power_INPUTS) $(qdm_slice_power_VIEWS)
 
-# Clock insertion delay of the signed database at each corner, on the views' parasitics
-clock-insertion: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/qdm_slice/insertion_$(corner).txt)
+# Clock insertion delay of each database at each corner, on its own views' parasitics
+clock-insertion: $(foreach set,$(VIEW_SETS),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(set)/insertion_$(corner).txt))
 
-$(HANDOFF_DIR)/qdm_slice/insertion_%.txt: $(VIEWS_DIR)/qdm_slice/qdm_slice_%.spef scripts/clock_insertion.tcl
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$< HANDOFF_CORNER=$* HANDOFF_SDC=constraints/$(FLOW_DESIGN).func.sdc \
-	  INSERTION_REPORT=$@ $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | tee $(HANDOFF_DIR)/qdm_slice/insertion_$*.log
+define clock_insertion_rule
+$(HANDOFF_DIR)/$(1)/insertion_%.txt: $(VIEWS_DIR)/$(1)/$(1)_%.spef scripts/clock_insertion.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_ODB=$(2) HANDOFF_SPEF=$$< HANDOFF_CORNER=$$* HANDOFF_SDC=constraints/$(FLOW_DESIGN).func.sdc \
+	  INSERTION_REPORT=$$@ $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/insertion_$$*.log
+endef
+$(eval $(call clock_insertion_rule,qdm_slice,$(HANDOFF_ODB)))
+$(eval $(call clock_insertion_rule,qdm_slice_eco,$(ECO_ODB)))
+$(eval $(call clock_insertion_rule,qdm_slice_power,$(POWER_ODB)))
 
 # Worst setup and hold of each view set, read from the views alone, one corner a session
-views-timing: $(foreach set,qdm_slice qdm_slice_eco,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(set)/views_timing_$(corner).txt))
+views-timing: $(foreach set,$(VIEW_SETS),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(set)/views_timing_$(corner).txt))
 views-timing-main: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/qdm_slice/views_timing_$(corner).txt)
 
 define views_timing_rule
@@ -109,4 +124,4 @@ $(HANDOFF_DIR)/$(1)/views_timing_%.txt: $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(
 	VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEWS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$$*.spef VIEWS_SDC=$(VIEWS_DIR)/$(1)/$(1).func.sdc \
 	  VIEWS_CORNER=$$* VIEWS_REPORT=$$@ sta -no_init -no_splash -threads 1 -exit scripts/views_timing.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/views_timing_$$*.log
 endef
-$(foreach set,qdm_slice qdm_slice_eco,$(eval $(call views_timing_rule,$(set))))
+$(foreach set,$(VIEW_SETS),$(eval $(call views_timing_rule,$(set))))

@@ -43,6 +43,16 @@ fi
 scripts/xcheck.sh
 scripts/measure_loops.sh
 
+# Patched RTL of the power ECO: the testbench, the loop latencies and the gating bench, which must fail on
+# its planted faults
+step "patched RTL of the power ECO"
+make power-rtl
+signoff run signoff/qdm_slice_power.toml --only lock,design,bench --out build/ci/power_function | tee build/ci/power_function.log
+tail -n 1 build/ci/power_function.log | grep -q '^SIGNOFF PARTIAL' || { echo "test: function checks of the patched RTL failed"; exit 1; }
+make power-loops
+make gating-bench
+make gating-bench-faults
+
 # Kit update views, and the update script's stop on each planted bad input
 step "kit update views"
 make kit-update

@@ -5,7 +5,7 @@ set -euo pipefail
 name=measure_loops
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
-out=$root/build/measure_loops
+out=${LOOPS_OUT:-$root/build/measure_loops}
 restore_limit=${RESTORE_LIMIT:-12}
 carrier_limit=${CARRIER_LIMIT:-11}
 source "$root/scripts/icarus_setup.sh"

@@ -2,6 +2,13 @@
 
 yosys -import
 source [file join [file dirname [info script]] setup.tcl]
+
+# Write a patched copy of the RTL to its own folder
+if {[info exists env(SYNTH_RESULTS)] && $env(SYNTH_RESULTS) ne ""} {
+  set results [file normalize $env(SYNTH_RESULTS)]
+  set reports $results/reports
+  file mkdir $reports
+}
 set dont_use [read_lines $dont_use_file]
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
