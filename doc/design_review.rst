@@ -179,3 +179,58 @@ each test is in the README's results table.
        writes ``CMA_RADIUS``, ``STEPS``, ``LOCK_THRESH``, ``RETUNE`` or ``STATUS`` or
        reads a register, and a read behind it checks the value. Then 4 channel changes as
        first transfers.
+
+Release 1.1 change
+------------------
+
+The clock gating of the state store (specification, section State store clocks) was
+reviewed the same way, by working restores, saves, retunes, resets, shift mode and the
+budgets through the change. Restore and save edges, a refused or same-index retune, a
+core reset during an access, shift mode, the slew at the macro clock pins and the power
+goal held. Rows R1 to R3 give the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a retune to a valid entry, the read select must reach the enables of all
+       eight port 1 gates before the next edge. The gate's latch closes at the ungated
+       clock at its own clock pin, not one gate delay later, and its enable setup at ss
+       (0.21 to 0.52 ns) is longer than the 0.103 ns that ``csb1`` needs. The path
+       therefore loses 0.1 to 0.4 ns against release 1.0 instead of gaining a gate delay.
+     - Low
+     - The specification is corrected. Where the check falls short, one buffer beside
+       each macro drives the gate's enable and ``csb1``. A registered enable is no fix,
+       because it moves the first read a cycle later.
+     - The power ECO's report of the gating check at the sixteen enable pins at ss, and
+       sign-off setup of the power ECO database.
+   * - R2
+     - A gate in front of each macro clock pin moves the macro's clock later by 0.10 to
+       0.14 ns at ff, 0.17 to 0.21 ns at tt and 0.32 to 0.39 ns at ss, on 424 timed
+       macro inputs, while the worst hold slack of the handed-over database is +0.054,
+       +0.073 and +0.313 ns. The ``din0`` paths from the staging registers are the
+       shortest.
+     - Serious
+     - Each gate takes the place of the clock buffer that drives its pin, so only the
+       difference in delay is added, and the ECO repairs the hold that remains with
+       surviving cells at every corner.
+     - Sign-off hold at ss, tt and ff of the power ECO database, and the hold-buffer
+       share on it.
+   * - R3
+     - The macro's netlist shows that a port whose clock stays low after a selected edge
+       keeps its word line on. After a restore, port 1 would hold row 3 of the entry
+       open, and a later save would write that row on port 0 while it is open. No
+       failing outcome was found, and neither the Liberty nor the Verilog model shows it.
+     - Low
+     - Each gate also passes the edge after a port's last selected edge, and every edge
+       while the core domain is in reset, so a port rests as in release 1.0.
+     - ``make gating-bench``: the edges at all sixteen macro clock pins, edge by edge,
+       for restores, saves, back-to-back retunes, a retune after core reset, a core
+       reset during a restore and during a save, and shift mode. It fails on a gate
+       left open and on a gate that drops the closing edge (``make gating-bench-faults``).

@@ -306,7 +306,10 @@ The mutant check draws 30 mutants over all modules and 20 more in control logic.
 draws were run on the testbench as described here, the default one in the report above
 and two more. The default draw on the earlier testbench, without ``test=meet`` and with
 separate 64-QAM and 256-QAM acquisition runs, gave the same figures and left the same
-three mutants (``--only mutants -j 4 --out build/tb_work/mutants``).
+three mutants (``--only mutants -j 4 --out build/tb_work/mutants``). The numbers of the
+default draw below are those of the current sign-off (``signoff run signoff/qdm_slice.toml
+--only mutants -j 4`` on the RTL of release 1.0, signoff 1.6d), which names the same three
+mutants 35, 90 and 99. Earlier runs of the same draw numbered the last two 91 and 100.
 
 .. code-block:: sh
 
@@ -323,7 +326,7 @@ three mutants (``--only mutants -j 4 --out build/tb_work/mutants``).
    * - default
      - 29 of 30 (96.7%)
      - 18 of 20 (90%)
-     - 35, 91, 100
+     - 35, 90, 99
    * - ``--seed 1``
      - 27 of 30 (90%)
      - 20 of 20 (100%)
@@ -355,7 +358,7 @@ ports, for the reasons below, so no test can kill them.
        pending, so they still hold row 3, and the loads write taps 24 to 31 with the
        values they already hold. No tap can change in between, because the flush drops
        every pending update and the first 8 symbols after it are frozen.
-   * - default, 91
+   * - default, 90
      - ``qdm_state_store``: ``ss_write_enable`` stuck at 1 in ``!ss_write_enable``, the
        port 0 select
      - Port 0 writes in every cycle. The staged address and data still load together,
@@ -366,7 +369,7 @@ ports, for the reasons below, so no test can kill them.
        while port 0 rewrites it, and the macro model returns the stored word, which is
        the same. The model prints its simultaneous-access warning then, which the
        testbench cannot see.
-   * - default, 100
+   * - default, 99
      - ``qdm_slicer``: ``car_valid`` inverted as the load condition of ``symbol_dd``
      - ``symbol_dd`` follows ``STATUS.DD`` in every cycle except the one in which the
        symbol reaches the slicer, so at the error selection three cycles later it holds

@@ -57,9 +57,20 @@ $(FLOW_STAMPS)/power_round_2.md5: $(KIT_UPDATE)/kit_update.txt $(POWER_ROUND_1) 
 $(POWER_DB): $(FLOW_STAMPS)/power_round_2.md5
 	$(call power_round,2)
 $(eval $(call ECO_TIMING_SET,$(POWER_BUILD)/timing,$(POWER_DB),$(KIT_UPDATED_RULES),$(KIT_UPDATE)/kit_update.txt,power_rc_final))
-power-eco: $(call eco_summaries,$(POWER_BUILD)/timing) $(call eco_summaries,$(POWER_BUILD)/round_1) $(call eco_summaries,$(ECO_BUILD)/timing)
+
+# Gating check of the sixteen port gates on the final extraction, at ss
+POWER_GATING := $(POWER_BUILD)/timing/gating_ss_100C_1v60.txt
+INPUTS_power_gating = eco/gating_check.tcl constraints/qdm_slice.func.sdc $(POWER_DB) $(POWER_BUILD)/timing/ss_100C_1v60.spef
+$(FLOW_STAMPS)/power_gating.md5: $(POWER_DB) $(POWER_BUILD)/timing/ss_100C_1v60.spef
+$(POWER_GATING): $(FLOW_STAMPS)/power_gating.md5
+	GATING_DATABASE=$(POWER_DB) GATING_SPEF=$(POWER_BUILD)/timing/ss_100C_1v60.spef GATING_CORNER=ss_100C_1v60 \
+	  GATING_OUT=$@ $(OPENROAD) eco/gating_check.tcl > $(@:.txt=.log) 2>&1
+
+power-eco: $(call eco_summaries,$(POWER_BUILD)/timing) $(call eco_summaries,$(POWER_BUILD)/round_1) $(call eco_summaries,$(ECO_BUILD)/timing) \
+  $(POWER_GATING)
 	$(PYTHON) eco/cost_table.py $(ECO_BUILD)/timing $(POWER_BUILD)/round_1 | tee $(POWER_BUILD)/timing_round_1.txt
 	$(PYTHON) eco/cost_table.py $(ECO_BUILD)/timing $(POWER_BUILD)/timing | tee $(POWER_BUILD)/timing.txt
+	cat $(POWER_GATING)
 
 # Own targets: no banned instance, every macro where it was, 95% of the handed-over standard cells where they were
 $(POWER_BUILD)/%.placements.tsv: $(POWER_BUILD)/%.odb eco/placements.tcl
@@ -97,9 +108,9 @@ power-loops: $(POWER_DESIGN)
 POWER_SIGNOFF_FLAGS ?=
 POWER_OWN_CHECKS := power-check power-check-faults power-hold-share power-banned-cells power-scan-shift power-loops \
   gating-bench gating-bench-faults
-power-signoff: power-eco $(POWER_SYNTH)
+power-signoff: power-eco $(POWER_SYNTH) $(ECO_BUILD)/kit_eco.placements.tsv $(POWER_BUILD)/power_eco.placements.tsv
 	status=0; \
-	signoff run signoff/qdm_slice_power.toml $(POWER_SIGNOFF_FLAGS) --out $(POWER_BUILD)/signoff -j 4 || status=1; \
+	signoff run signoff/qdm_slice_power.toml -j 4 $(POWER_SIGNOFF_FLAGS) --out $(POWER_BUILD)/signoff || status=1; \
 	for check in $(POWER_OWN_CHECKS); do \
 	  echo "power-signoff: running $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "power-signoff: $$check FAILED"; status=1; }; \

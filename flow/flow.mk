@@ -54,10 +54,11 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 
 # Rewrite a stage's hash only when it differs, so that its date moves only then
+# The new hash has a name of its own in each make, since the sign-offs' own checks run side by side.
 $(FLOW_STAMPS)/%.md5: flow-force
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
-	@md5sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+	@new=$@.$$$$.new; md5sum $(INPUTS_$*) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of $* changed"; fi
 
 $(FLOW_STAMPS)/synth.md5: $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef $(FLOW_BUILD)/flow/synth_keys.txt
 
@@ -65,8 +66,8 @@ $(FLOW_STAMPS)/synth.md5: $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).
 SYNTH_KEYS := import json, sys; design = json.load(open(sys.argv[1])); print(json.dumps({key: design.get(key) for key in ("top", "files", "inc", "defines")}, indent=1))
 $(FLOW_BUILD)/flow/synth_keys.txt: flow-force
 	@mkdir -p $(@D)
-	@$(or $(PYTHON_EXE),python3) -c '$(SYNTH_KEYS)' $(DESIGN_JSON) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; $(or $(PYTHON_EXE),python3) -c '$(SYNTH_KEYS)' $(DESIGN_JSON) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 $(FLOW_STAMPS)/floorplan.md5: $(FLOW_RESULTS)/1_synth.v $(FLOW_BUILD)/flow/dont_use.txt $(FLOW_VIEWS)/$(SRAM).lef
 $(FLOW_STAMPS)/pins.md5: $(FLOW_RESULTS)/2_1_floorplan.odb
 $(FLOW_STAMPS)/power.md5: $(FLOW_RESULTS)/2_2_pins.odb
@@ -127,7 +128,7 @@ INPUTS_finish := $(FLOW_OPENROAD) $(FLOW_BACKEND) flow/lib/extract.tcl flow/lib/
   constraints/$(FLOW_DESIGN).func.sdc $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(CELL_GDS) $(SRAM_GDS) \
   $(FLOW_RESULTS)/5_repair.odb
 
-BACKEND_TARGETS := cts grt route repair finish signoff own-faults hold-share banned-cells scan-shift \
+BACKEND_TARGETS := cts grt route repair finish signoff main-signoff own-faults hold-share banned-cells scan-shift \
   $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_repair.odb $(FLOW_RESULTS)/6_final.odb
 $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -o pipefail -ec
@@ -190,17 +191,22 @@ own-faults: $(FLOW_RESULTS)/6_final.odb
 	grep 'scan_shift: FAIL, 1 chains' $(FLOW_FAULTS)/scan_shift.log
 	@echo "own-faults: every own check fails on its planted fault"
 
-# Sign-off: the command in full, then the project's own checks, each run whatever the others gave, and then
-# the kit-update ECO on the final database with its sign-off and own checks (eco-signoff in eco/eco.mk)
+# Sign-off: the frozen database's, the kit-update ECO's (eco/eco.mk) and the power ECO's (eco/power.mk), side by
+# side once the final database is written, each running the command in full and then its own checks whatever the
+# others gave. The ECOs' OpenROAD sessions use 8 threads, and each sign-off command 4 jobs.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := xcheck loops check-floorplan hold-share banned-cells scan-shift own-faults
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k -j 3 main-signoff eco-signoff power-signoff \
+	  ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" POWER_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+.PHONY: main-signoff
+main-signoff: $(FLOW_RESULTS)/6_final.odb
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FLOW_BUILD)/signoff/$(FLOW_DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(FLOW_BUILD)/signoff/$(FLOW_DESIGN) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  echo "signoff: running $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	  echo "main-signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "main-signoff: $$check FAILED"; status=1; }; \
 	done; \
-	echo "signoff: running the kit-update ECO and its sign-off"; \
-	$(MAKE) --no-print-directory -j 3 eco-signoff || { echo "signoff: eco-signoff FAILED"; status=1; }; \
 	exit $$status
