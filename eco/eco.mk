@@ -89,7 +89,8 @@ kit-cost: $(call eco_summaries,$(KIT_COST)/kit) $(call eco_summaries,$(KIT_COST)
 ECO_DB := $(ECO_BUILD)/kit_eco.odb
 ECO_ROUND_1 := $(ECO_BUILD)/kit_eco_1.odb
 ECO_ANTENNA_ROUNDS ?= 2
-ECO_SCRIPTS := eco/kit_eco.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl flow/lib/openroad.tcl $(FLOW_COMMON) \
+ECO_SCRIPTS := eco/kit_eco.tcl flow/lib/eco_round.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl flow/lib/openroad.tcl \
+  $(FLOW_COMMON) \
   $(FLOW_VIEWS)/$(SRAM).lef $(FLOW_VIEWS)/$(SRAM).lib $(FLOW_VIEWS)/$(SRAM).second.lib $(FLOW_BUILD)/flow/dont_use.txt \
   $(KIT_UPDATE)/kit_update.txt $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/setRC.tcl
 define eco_round
@@ -116,23 +117,25 @@ eco: $(call eco_summaries,$(ECO_BUILD)/timing) $(call eco_summaries,$(ECO_BUILD)
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/round_1 | tee $(ECO_BUILD)/timing_round_1.txt
 	$(PYTHON) eco/cost_table.py $(KIT_COST)/update $(ECO_BUILD)/timing | tee $(ECO_BUILD)/timing.txt
 
-# Own targets: no banned instance, every macro where it was, 95% of the frozen standard cells where they were
+# Own targets of an ECO against its start: no banned instance, every macro where it was, 95% of the start's standard
+# cells where they were; and the same targets on a planted copy of the ECO's placements, where each must fail.
+# Arguments: target name, the start's and the ECO's placements, the folder for the planted copy.
+define placement_targets
+$(1): $(2) $(3)
+	$$(PYTHON) eco/check_kept.py $$^ --banned $$(KIT_UPDATE)/dont_use.txt
+$(1)-faults: $(2) $(3)
+	@mkdir -p $(4)
+	$$(PYTHON) tests/cases/plant_eco_moves.py $(3) $(4)/$$(notdir $(3))
+	if $$(PYTHON) eco/check_kept.py $(2) $(4)/$$(notdir $(3)) --banned $$(KIT_UPDATE)/dont_use.txt > $(4)/check_kept.log 2>&1; then \
+	  echo "$(1)-faults: the placement targets passed planted faults"; exit 1; fi
+	grep 'check_kept: FAIL: 1 instances of banned cells' $(4)/check_kept.log
+	grep 'check_kept: FAIL: 1 macros moved' $(4)/check_kept.log
+	grep 'check_kept: FAIL: .* below 95.0%' $(4)/check_kept.log
+	@echo "$(1)-faults: the placement targets fail on every planted fault"
+endef
 $(ECO_BUILD)/%.placements.tsv: $(ECO_BUILD)/%.odb eco/placements.tcl
 	PLACEMENTS_DATABASE=$< PLACEMENTS_OUT=$@ $(OPENROAD) eco/placements.tcl
-eco-check: $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/kit_eco.placements.tsv
-	$(PYTHON) eco/check_kept.py $^ --banned $(KIT_UPDATE)/dont_use.txt
-
-# The own targets fail on a planted copy of the ECO's placements
-eco-check-faults: $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/kit_eco.placements.tsv
-	@mkdir -p $(ECO_BUILD)/faults
-	$(PYTHON) tests/cases/plant_eco_moves.py $(ECO_BUILD)/kit_eco.placements.tsv $(ECO_BUILD)/faults/kit_eco.placements.tsv
-	if $(PYTHON) eco/check_kept.py $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/faults/kit_eco.placements.tsv \
-	    --banned $(KIT_UPDATE)/dont_use.txt > $(ECO_BUILD)/faults/check_kept.log 2>&1; then \
-	  echo "eco-check-faults: the placement targets passed planted faults"; exit 1; fi
-	grep 'check_kept: FAIL: 1 instances of banned cells' $(ECO_BUILD)/faults/check_kept.log
-	grep 'check_kept: FAIL: 1 macros moved' $(ECO_BUILD)/faults/check_kept.log
-	grep 'check_kept: FAIL: .* below 95.0%' $(ECO_BUILD)/faults/check_kept.log
-	@echo "eco-check-faults: the placement targets fail on every planted fault"
+$(eval $(call placement_targets,eco-check,$(ECO_BUILD)/frozen.placements.tsv,$(ECO_BUILD)/kit_eco.placements.tsv,$(ECO_BUILD)/faults))
 
 # Hold-buffer share and banned cells on the ECO database, by the checks of the main flow
 eco-hold-share: $(ECO_DB)

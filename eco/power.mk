@@ -33,7 +33,8 @@ $(POWER_SYNTH): $(FLOW_STAMPS)/power_synth.md5
 # ECO in two rounds on the kit-update ECO's database: round 1 gates the macro clocks and repairs on that database's
 # extraction, round 2 repairs round 1's database on its own extraction. Each round starts again while its detailed
 # route meets pins without access point (DRT-1231).
-POWER_SCRIPTS := eco/power_eco.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl flow/lib/openroad.tcl $(FLOW_COMMON) \
+POWER_SCRIPTS := eco/power_eco.tcl flow/lib/eco_round.tcl flow/lib/route_access.tcl flow/lib/kept_wires.tcl flow/lib/openroad.tcl \
+  $(FLOW_COMMON) \
   $(FLOW_VIEWS)/$(SRAM).lef $(FLOW_VIEWS)/$(SRAM).lib $(FLOW_VIEWS)/$(SRAM).second.lib $(FLOW_BUILD)/flow/dont_use.txt \
   $(KIT_UPDATE)/kit_update.txt $(KIT_UPDATE)/dont_use.txt $(KIT_UPDATE)/setRC.tcl $(FLOW_RESULTS)/reports/scan_chains.txt
 define power_round
@@ -72,23 +73,10 @@ power-eco: $(call eco_summaries,$(POWER_BUILD)/timing) $(call eco_summaries,$(PO
 	$(PYTHON) eco/cost_table.py $(ECO_BUILD)/timing $(POWER_BUILD)/timing | tee $(POWER_BUILD)/timing.txt
 	cat $(POWER_GATING)
 
-# Own targets: no banned instance, every macro where it was, 95% of the handed-over standard cells where they were
+# Own targets against the handed-over database, and their planted faults
 $(POWER_BUILD)/%.placements.tsv: $(POWER_BUILD)/%.odb eco/placements.tcl
 	PLACEMENTS_DATABASE=$< PLACEMENTS_OUT=$@ $(OPENROAD) eco/placements.tcl
-power-check: $(ECO_BUILD)/kit_eco.placements.tsv $(POWER_BUILD)/power_eco.placements.tsv
-	$(PYTHON) eco/check_kept.py $^ --banned $(KIT_UPDATE)/dont_use.txt
-
-# The own targets fail on a planted copy of the ECO's placements
-power-check-faults: $(ECO_BUILD)/kit_eco.placements.tsv $(POWER_BUILD)/power_eco.placements.tsv
-	@mkdir -p $(POWER_BUILD)/faults
-	$(PYTHON) tests/cases/plant_eco_moves.py $(POWER_BUILD)/power_eco.placements.tsv $(POWER_BUILD)/faults/power_eco.placements.tsv
-	if $(PYTHON) eco/check_kept.py $(ECO_BUILD)/kit_eco.placements.tsv $(POWER_BUILD)/faults/power_eco.placements.tsv \
-	    --banned $(KIT_UPDATE)/dont_use.txt > $(POWER_BUILD)/faults/check_kept.log 2>&1; then \
-	  echo "power-check-faults: the placement targets passed planted faults"; exit 1; fi
-	grep 'check_kept: FAIL: 1 instances of banned cells' $(POWER_BUILD)/faults/check_kept.log
-	grep 'check_kept: FAIL: 1 macros moved' $(POWER_BUILD)/faults/check_kept.log
-	grep 'check_kept: FAIL: .* below 95.0%' $(POWER_BUILD)/faults/check_kept.log
-	@echo "power-check-faults: the placement targets fail on every planted fault"
+$(eval $(call placement_targets,power-check,$(ECO_BUILD)/kit_eco.placements.tsv,$(POWER_BUILD)/power_eco.placements.tsv,$(POWER_BUILD)/faults))
 
 # Hold-buffer share and banned cells on the power ECO's database, by the checks of the main flow
 power-hold-share: $(POWER_DB)
