@@ -518,6 +518,18 @@ Setup at ss falls from +0.116 ns (sign-off of g3) to -0.304 ns on 29 endpoints, 
 
   The shift mode gave +3.110 ns of setup at ss and the same hold and electrical figures.
 
+Run u10: the same ECO on the shared round steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps of a round (reading the corners and parasitics, hold repair, legalization, the
+route of the changed nets, fill and writing) moved from ``eco/kit_eco.tcl`` into
+``flow/lib/eco_round.tcl``, which the power ECO uses too, and the ECO's make rules now rerun
+on the content of their inputs. Run u10 repeated both rounds with these scripts in a second
+checkout, from copies of run g3's database, the kit update's views and the cost SPEFs.
+``kit_eco_1.odb``, ``kit_eco.odb`` and ``kit_eco.v`` equal run u9's byte for byte (md5
+``3b982661``, ``ea4fad6e`` and ``4a1ab31f``); the GDS differs in its date only. The working
+build took u10's outputs and stamps, so u9's figures stand for the ECO database.
+
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 

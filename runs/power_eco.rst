@@ -1,0 +1,90 @@
+Power ECO: state store clock gating
+===================================
+
+Release 1.0 hands over the kit-update ECO database of run u9 (``kit_eco.odb``) at
+124.8 mW on the workload (estimate). Its sign-off breakdown gives the SRAMs 59.5 mW:
+35.5 mW from the macro's typical view and 24.0 mW assumed (3 mW for each macro). The view
+charges 13.81 pJ for every rising edge of ``clk0`` and ``clk1``, selected or not, and both
+pins of all eight macros were clocked at every core edge, although the state store is
+used only by a restore or a save and the workload makes neither. This record gives the
+ECO that gates each macro port's clock by its own access (specification, section State
+store clocks) on that database, under the updated kit.
+
+RTL patch
+---------
+
+``eco/state_store_gating.patch`` changes ``qdm_state_store`` and the SRAM wrapper of the
+frozen RTL. ``make power-rtl`` applies it to a copy under ``build/qdm_slice_power/source``
+and writes the copy's own design description, with the locked testbench and model.
+``rtl/`` is unchanged, so ``make signoff`` still rebuilds release 1.0.
+
+- Each macro port gets a ``qdm_clock_gate``. Port 1's enable is the read select, the
+  capture register (the edge after the last read) or core reset. Port 0's enable is the
+  registered write select, a new register holding that select one edge later
+  (``write_select_last_n``), or core reset. ``scan_en`` opens every gate.
+- The wrapper takes one clock for each port.
+
+``make power-synth`` synthesizes the copy with the flow's script, for sign-off's
+equivalence and gate simulation. The result has the same structure that the ECO builds
+by hand: one ``nand3`` for each port enable and a ``dfstp`` for the new register.
+
+ECO method
+----------
+
+``eco/power_eco.tcl`` runs in two rounds, as the kit-update ECO does, on the steps of
+``flow/lib/eco_round.tcl`` (8 threads, the updated layer RC and extraction rules, the
+flow's and the kit update's banned cells kept out).
+
+Round 1 reads ``kit_eco.odb`` with its sign-off extraction and makes the edits:
+
+- The copy of the write select is a new register of the select register's own cell,
+  placed on it and stitched into scan chain 2 right behind it, so that chain grows from
+  810 to 811 flops. The round writes the new netlist's chain report.
+- The copy drives the eight port 0 enables through a copy of the select's own buffer tree,
+  16 buffers of the same cells at the same places.
+- At 14 of the 16 macro clock pins a ``clkbuf_8`` drove the pin from beside it; each is
+  removed and an ``sdlclkp_4`` takes its place on the same tree net. At the other two
+  (``clk1`` of macros 1 and 5) a leaf buffer of the tree drove the pin with other sinks,
+  so the gate goes on a net of its own beside the pin.
+- Each port 0 enable is a ``nand3_2`` of the macro's ``csb0`` net, the copy and the local
+  reset net. Each port 1 enable is a ``nand2b_2`` of the macro's ``csb1`` net and the
+  capture gate's enable (capture register or reset). Both sit beside the gate.
+
+Then, in both rounds: drivers that miss slew or capacitance are upsized one step,
+``repair_design``, setup repair by sizing, hold repair at ss, tt and ff with scan free,
+legalization of new and resized cells around the locked unchanged ones, the detailed
+route of every net whose pins changed or moved with two antenna rounds, fill and supply
+connection. Round 2 repairs round 1's database on its own extraction and writes
+``power_eco.odb``, its DEF, netlist and GDS.
+
+Runs w1 to w3
+-------------
+
+Run w1 was round 1 with the copy of the write select as a ``sdfstp_1`` driving the eight
+enables straight across the die. The session times new nets on the Liberty's wire load,
+so ``repair_design`` found nothing to mend on a net that spans about 4.4 mm. It was
+stopped in detailed routing, and the copy of the select's buffer tree was added.
+
+Run w2 was round 1 with that tree. It added 49 cells (16 gates, 16 enables, 16 tree
+buffers and the register), removed the 14 buffers, resized one cell, moved none, and
+routed 101 nets again; two antenna rounds left 2 nets over the ratio. Round 1's
+extraction still showed one miss, at the copy itself:
+
+.. code-block:: text
+
+   u_state_store.write_select_last_n$_DFF_PN1_/Q    1.50    2.89   -1.39 (VIOLATED)
+   u_state_store.write_select_last_n$_DFF_PN1_/Q    0.11    0.21   -0.10 (VIOLATED)
+
+The copy drives the three top buffers of its tree and the next scan flop, 0.21 pF, which
+the select register drives with a ``sdfstp_4``. The gating check of w2 at ss, on that
+extraction, was met at every gate, worst +1.114 ns at ``g_macro[4].u_port1_gate``, where the
+design review expected up to 0.4 ns lost against release 1.0. The script was changed so
+that the copy takes the select register's own cell and miss drivers are upsized ahead of
+``repair_design``.
+
+Run w3 was round 1 with that change: the same 49 cells added, 14 removed, 1 resized and
+101 nets routed again, and on its extraction setup +0.050 ns at ss, hold +0.045 ns at ff
+and +0.058 ns at tt, and no slew, capacitance or fanout miss. Its round 2 stopped with
+``STA-0341`` (incomplete command at end of file), because the script was edited while the
+round ran. The edit moved the ECO steps into ``flow/lib/eco_round.tcl`` without changing
+them, and run w4 repeated both rounds with it.
