@@ -213,9 +213,9 @@ goal held. Rows R1 to R3 give the faults found.
    * - R2
      - A gate in front of each macro clock pin moves the macro's clock later by 0.10 to
        0.14 ns at ff, 0.17 to 0.21 ns at tt and 0.32 to 0.39 ns at ss, on 424 timed
-       macro inputs, while the worst hold slack of the handed-over database is +0.054,
-       +0.073 and +0.313 ns. The ``din0`` paths from the staging registers are the
-       shortest.
+       macro inputs, while the worst hold slack of the handed-over database is +0.054 ns
+       at ff, +0.073 ns at tt and +0.145 ns at ss. The ``din0`` paths from the staging
+       registers are the shortest.
      - Serious
      - Each gate takes the place of the clock buffer that drives its pin, so only the
        difference in delay is added, and the ECO repairs the hold that remains with

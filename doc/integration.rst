@@ -7,8 +7,10 @@ the polyphase resampler at its west edge, hands decisions to the FEC decoder at 
 edge, and is configured over AHB-Lite at its south edge. This guide tells you how to place
 it, connect it and close timing to it. Every figure below names the run that made it. Run
 g3 is the signed layout of the frozen design, and run u9 is its re-closure by ECO on the
-kit update (section Kit update). The ECO database, ``qdm_slice_eco``, is the one handed over
-under the updated kit; its pins, outline and supplies are run g3's.
+kit update (section Kit update). Release 1.0 hands over the ECO database,
+``qdm_slice_eco``. Run w4 is the power ECO on it, ``qdm_slice_power``, which gates the
+SRAM clocks (section Power ECO) and is the database that release 1.1 is to hand over.
+Pins, outline and supplies are run g3's in all three.
 
 Outline and placement
 ---------------------
@@ -84,14 +86,14 @@ The two clocks are asynchronous. Every crossing between them inside the block is
 handshake through a two-flop synchronizer, bounded by one core period, so you need no
 phase relation between them.
 
-The table below gives the insertion delay from each clock port to the registers and to the
-SRAM clock pins. It was measured on the database of run g3 with ``make
-clock-insertion``, on the views' parasitics with the functional constraints (5% derates,
-the drivers above). The mean is taken midway between the early and the late arrival of
-each pin, as the port budgets count it. The register means equal sign-off's clock arrival
-figures of run g3 to the picosecond.
+The tables below give the insertion delay from each clock port to the registers and to the
+SRAM clock pins of each handed-over database. They were measured with ``make
+clock-insertion`` on each database's own views, extracted with the kit update's rules,
+under the functional constraints (5% derates, the drivers above). The mean is taken midway
+between the early and the late arrival of each pin, as the port budgets count it. The
+register means equal sign-off's clock arrival figures of the same run to the picosecond.
 
-.. list-table:: Insertion delay in ns, run g3
+.. list-table:: Insertion delay in ns, run u9 (``qdm_slice_eco``, release 1.0)
    :header-rows: 1
 
    * - Corner
@@ -99,17 +101,41 @@ figures of run g3 to the picosecond.
      - ``core_clk``, 16 SRAM clock pins: earliest, mean, latest
      - ``ahb_hclk``, 106 registers: earliest, mean, latest
    * - ss_100C_1v60
-     - 4.291, 4.938, 5.977
-     - 4.570, 4.957, 5.401
-     - 1.645, 1.764, 1.894
+     - 4.392, 5.109, 6.233
+     - 4.719, 5.126, 5.595
+     - 1.661, 1.780, 1.911
    * - tt_025C_1v80
-     - 2.365, 2.748, 3.287
-     - 2.561, 2.773, 3.024
-     - 0.905, 0.967, 1.035
+     - 2.418, 2.840, 3.418
+     - 2.642, 2.866, 3.132
+     - 0.914, 0.976, 1.045
    * - ff_n40C_1v95
-     - 1.542, 1.789, 2.092
-     - 1.678, 1.815, 1.973
-     - 0.607, 0.649, 0.694
+     - 1.575, 1.846, 2.174
+     - 1.728, 1.871, 2.037
+     - 0.613, 0.655, 0.701
+
+.. list-table:: Insertion delay in ns, run w4 (``qdm_slice_power``)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, 5,667 registers: earliest, mean, latest
+     - ``core_clk``, 16 SRAM clock pins: earliest, mean, latest
+     - ``ahb_hclk``, 106 registers: earliest, mean, latest
+   * - ss_100C_1v60
+     - 4.392, 5.114, 6.221
+     - 4.809, 5.223, 5.689
+     - 1.661, 1.780, 1.911
+   * - tt_025C_1v80
+     - 2.418, 2.842, 3.410
+     - 2.675, 2.901, 3.157
+     - 0.914, 0.976, 1.045
+   * - ff_n40C_1v95
+     - 1.575, 1.847, 2.167
+     - 1.746, 1.888, 2.053
+     - 0.613, 0.655, 0.701
+
+Run g3, the frozen database under the kit's own rules, has register means of 4.938, 2.748
+and 1.789 ns at ss, tt and ff. In run w4 the SRAM clock pins sit behind their clock gates,
+0.097 ns later at ss than in run u9.
 
 Balance your tree so that the resampler's and the FEC decoder's interface registers are
 clocked at the mean ``core_clk`` arrival of the block, and the AHB master's registers at
@@ -272,32 +298,52 @@ the IR drop with a supply at each of these 74 pin ends per net (at x = 1.60 and
 Power and IR drop
 -----------------
 
-The figures come from the sign-off of run g3, at tt_025C_1v80 on the testbench workload
+The figures come from the sign-off of each run, at tt_025C_1v80 on the testbench workload
 (``test=workload``) at 80 and 50 MHz, with activity from a simulation without cell delays,
-so glitch power is left out. The SRAM has only a typical view, and sign-off adds an assumed
-3 mW for each SRAM to what that view gives. Every figure that includes the SRAMs is
-therefore an estimate.
+so glitch power is left out. Runs u9 and w4 were extracted with the kit update's rules.
+The SRAM has only a typical view, and sign-off adds an assumed 3 mW for each SRAM to what
+that view gives. Every figure that includes the SRAMs is therefore an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value, run g3
-   * - Total power
-     - 123.1 mW (estimate)
-   * - SRAMs
-     - 59.5 mW (estimate), of which 35.5 mW comes from the SRAM's typical view and
-       24.0 mW is the assumed 3 mW for each of the eight
+     - Run g3
+     - Run u9 (release 1.0)
+     - Run w4 (power ECO)
+   * - Total power (estimate)
+     - 123.1 mW
+     - 124.8 mW
+     - 89.4 mW
+   * - SRAMs, from the SRAM's typical view
+     - 35.5 mW
+     - 35.5 mW
+     - 0.15 mW
+   * - SRAMs, assumed 3 mW each
+     - 24.0 mW
+     - 24.0 mW
+     - 24.0 mW
    * - Clock network
      - 17.4 mW
-   * - Leakage
-     - 0.14 mW (estimate), nearly all of it the SRAMs' typical view
-   * - Static IR drop, ``VDD``
-     - 0.42% (7.52 mV), limit 3% (estimate)
-   * - Static IR drop, ``VSS``
-     - 0.40% (7.25 mV), limit 3% (estimate)
+     - 17.7 mW
+     - 17.7 mW
+   * - Leakage (estimate, nearly all of it the SRAMs' view)
+     - 0.14 mW
+     - 0.14 mW
+     - 0.14 mW
+   * - Static IR drop, ``VDD`` (estimate, limit 3%)
+     - 0.42% (7.52 mV)
+     - 0.43% (7.69 mV)
+     - 0.39% (7.02 mV)
+   * - Static IR drop, ``VSS`` (estimate, limit 3%)
+     - 0.40% (7.25 mV)
+     - 0.41% (7.43 mV)
+     - 0.38% (6.87 mV)
 
-The total power is recorded with the run's other sign-off figures in the runs folder.
+The workload makes no channel change, so in run w4 no SRAM clock pin toggles after reset
+and the SRAMs' view charges only their leakage. A channel change clocks each port of every
+macro for five edges, at 13.81 pJ an edge in that view. The total power of each run is
+recorded with its other sign-off figures in the runs folder.
 
 Channel changes
 ---------------
@@ -371,9 +417,57 @@ met5 straps above hold for the ECO database unchanged. Its sign-off with the upd
      - 1.10% of cell area
      - 1.12% of cell area (648)
 
-The clock tree is the same cell for cell, since the ECO leaves clock cells alone; the
-insertion delays in section Clocks were measured on run g3 with the kit's rules, and the
-ECO's views carry the updated ones.
+The clock tree is the same cell for cell, since the ECO leaves clock cells alone. Section
+Clocks gives its insertion delays under the updated rules.
+
+Power ECO
+---------
+
+Run w4 gates each SRAM port's clock by the port's own access, as an ECO on run u9's
+database under the updated kit (``make power-eco``, in ``build/qdm_slice_power``, from the
+RTL patch in ``eco/``). The specification, section State store clocks, says when each
+port is clocked; nothing changes at the ports or in the registers. Round 1 put a clock
+gate in place of the clock buffer beside each of the 16 SRAM clock pins (beside the pin
+on a net of its own for the two that a leaf buffer drove), an enable gate beside each,
+one register that holds the write select an edge longer, stitched into scan chain 2, and
+a copy of the write select's buffer tree for it: 49 cells added, 14 buffers removed, 101
+nets routed again. Round 2, on round 1's extraction, added 7 hold buffers and routed 17
+nets. 141,900 of the 141,915 standard cells of run u9 stand where they were (99.99%),
+and the ports, pins, pin order and outline are run u9's (sign-off's ``frozen`` check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run u9
+     - Run w4
+   * - Setup at ss
+     - +0.030 ns
+     - +0.053 ns
+   * - Hold at ss, tt and ff
+     - +0.145, +0.073, +0.054 ns
+     - +0.148, +0.078, +0.053 ns
+   * - Enable setup at the 16 clock gates, ss
+     -
+     - +1.116 ns, worst
+   * - Port skew at ss, ``core_clk``
+     - 0.382 ns
+     - 0.387 ns
+   * - Clock-pin slew at tt
+     - 133.5 ps
+     - 133.5 ps
+   * - Total power (estimate)
+     - 124.8 mW
+     - 89.4 mW
+   * - Hold buffers
+     - 1.12% of cell area (648)
+     - 1.13% of cell area (655)
+   * - Scan chains
+     - 809, 809, 810, 809, 810, 809, 810, 106
+     - 809, 809, 811, 809, 810, 809, 810, 106
+
+Chain 2 is one flop longer, so a tester program written for run u9 must add one shift
+cycle to that chain.
 
 Open items
 ----------
@@ -389,11 +483,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the signed database into ``build/views/qdm_slice``,
-then those of the ECO database into ``build/views/qdm_slice_eco``. Until the ECO database
-exists, that second part stops with a message that names the missing file. ``make
-views-main`` builds the first part alone. The file names below are those of the first
-part, and the ECO's carry ``qdm_slice_eco`` in their place. The cell is ``qdm_slice`` in
-both. The views are not kept in the repository.
+then those of the kit-update ECO's database into ``build/views/qdm_slice_eco`` and those of
+the power ECO's into ``build/views/qdm_slice_power``. Until an ECO's database exists, its
+part stops with a message that names the missing file. ``make views-main``, ``make
+views-eco`` and ``make views-power`` build one part each. The file names below are those
+of the first part, and the ECOs' carry ``qdm_slice_eco`` and ``qdm_slice_power`` in their
+place. The cell is ``qdm_slice`` in all three. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +525,9 @@ SDC, where sign-off counts the budget from the mean arrival at each corner.
 
 The ECO's views (run u9) behave the same way: their SPEF files equal sign-off's with the
 updated rules, past the date, and ``make views-timing`` gives sign-off's setup at ss
-(+0.030 ns) and its hold at tt and ff (+0.073 and +0.054 ns).
+(+0.030 ns) and its hold at tt and ff (+0.073 and +0.054 ns). On the power ECO's views
+(run w4) it gives sign-off's setup and hold at ss (+0.053 and +0.148 ns) and its hold at
+tt and ff (+0.078 and +0.053 ns).
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded,
 from constraints that hold only the clocks, the case analysis and the exceptions. The

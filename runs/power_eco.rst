@@ -88,3 +88,125 @@ and +0.058 ns at tt, and no slew, capacitance or fanout miss. Its round 2 stoppe
 ``STA-0341`` (incomplete command at end of file), because the script was edited while the
 round ran. The edit moved the ECO steps into ``flow/lib/eco_round.tcl`` without changing
 them, and run w4 repeated both rounds with it.
+
+Run w4
+------
+
+Run w4 is ``make power-eco`` at commit 2587f3b, on ``kit_eco.odb`` of run u9 (md5
+``ea4fad6e``), followed by ``make power-signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Nets routed again
+     - Antenna nets after the rounds
+   * - 1, on u9's extraction
+     - 49 (16 gates, 16 enables, 16 tree buffers, 1 register)
+     - 14 clock buffers
+     - 1
+     - 0
+     - 101
+     - 3
+   * - 2, on round 1's extraction
+     - 7 hold buffers (ff at +0.041 ns, under the 0.05 ns margin)
+     - 0
+     - 1
+     - 1
+     - 17
+     - 0
+
+Sign-off counts 56 cells added, 14 removed, 2 resized, 1 moved and 268 nets rerouted
+against ``kit_eco.odb``, the last figure including the neighbours that the router
+touched. 141,900 of the 141,915 standard cells of ``kit_eco.odb`` stand where they were
+(99.99%, ``make power-check``).
+
+The gating check on the final extraction at ss (``eco/gating_check.tcl``,
+``build/qdm_slice_power/timing/gating_ss_100C_1v60.txt``):
+
+.. code-block:: text
+
+   u_state_store.g_macro[4].u_port1_gate.u_cell/GATE 1.116 3.355
+   ...
+   worst_enable_setup_slack_ns 1.116
+
+Every port 1 enable has 1.12 to 2.82 ns of setup, every port 0 enable 1.82 to 5.50 ns,
+and the worst hold into a macro at ss is +0.681 ns (macro 3). No buffer beside the macros
+was needed for the enables. The worst paths of sign-off, functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - ss_100C_1v60
+     - +0.053 ns, ``u_carrier.stage[1]`` to ``taps_flat[75]``
+     - +0.148 ns, removal of ``u_warm_start.mse_hold[13]`` after ``u_core_reset_sync``
+   * - tt_025C_1v80
+     - +2.502 ns, input ``rs_q[3]`` to ``u_rs_port.port_q[3]``
+     - +0.078 ns, ``taps_flat[56]`` to the scan input of ``taps_flat[310]``
+   * - ff_n40C_1v95
+     - +3.067 ns, input ``rs_q[3]`` to ``u_rs_port.port_q[3]``
+     - +0.053 ns, ``taps_flat[661]`` to the scan input of ``taps_flat[520]``
+
+In shift mode setup at ss fell from +3.110 to +2.583 ns and hold stayed at or above the
+functional figures. The macro clock pins are clocked 0.097 ns later at ss on the mean
+(5.126 to 5.223 ns), 0.035 ns at tt and 0.017 ns at ff (``make clock-insertion`` on each
+database's own views); the registers' arrivals are unchanged to within 5 ps.
+
+Power on the workload, from the sign-off of u9 and of w4 (both at tt, activity from the
+same bench run without cell delays, the SRAM's typical view, so every figure that holds
+the SRAMs is an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - u9 (``qdm_slice_eco``)
+     - w4 (``qdm_slice_power``)
+   * - SRAMs, from the macro's view
+     - 35.49 mW (4.436 mW each)
+     - 0.15 mW (0.019 mW each, leakage and pin power)
+   * - SRAMs, assumed 3 mW each
+     - 24.00 mW
+     - 24.00 mW
+   * - Clock network
+     - 17.75 mW
+     - 17.68 mW
+   * - The rest
+     - 47.55 mW
+     - 47.56 mW
+   * - Total
+     - 124.79 mW
+     - 89.39 mW (goal at most 95)
+
+Sign-off of w4 in the working build (``build/qdm_slice_power/signoff``, signoff 1.6d):
+every check passed except ``record``, which had no row for ``qdm_slice_power`` yet:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 682 s
+   PASS  antenna      1 of 1 items passed, 686 s
+   PASS  slack        48 of 48 items passed, 756 s
+   PASS  lvs          10 of 10 items passed, 1248 s
+   PASS  drc          3 of 3 items passed, 2192 s
+   PASS  mutants      2 of 2 items passed, 2310 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL qdm_slice_power (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+DRC and LVS are clean, the router and antenna counts are 0, IR drop is 0.39% on ``VDD``
+and 0.38% on ``VSS`` (estimate), clock-pin slew 133.5 ps and port skew 0.387 ns. The
+mutant draw on the patched RTL left the same three survivors as release 1.0 (35, 90 and
+99). One mutant of the new gating was drawn, macro 4's port 0 clock stuck at 0, and the
+testbench caught it; two others, in a capture gate's enable and at a clock gate's test
+pin, were set aside by the command's rule for idle RAM pins and scan. The own checks all
+passed: ``power-check`` and its planted faults, hold buffers 1.13% of
+cell area (655), no banned cell, every chain of the new netlist shifts (809, 809, 811,
+809, 810, 809, 810 and 106 flops), restore 7 and carrier loop 11 cycles on the patched
+RTL, and the gating bench with both planted faults failing.

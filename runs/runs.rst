@@ -219,7 +219,7 @@ cell area leaves out taps and the macros.
      - Signed off: two kept-wire repair rounds (601 and 42 nets routed again), finish, full sign-off; release run SIGNOFF PASS from a clean clone
      - +0.116 (sign-off)
      - 0
-     - +0.045 ff, +0.101 tt, +0.331 ss (sign-off)
+     - +0.045 ff, +0.091 tt, +0.130 ss (sign-off, functional mode)
      - none reported (incremental global routes)
      - 0 router violations, DRC clean, 0 antenna nets
      - 653,712
@@ -259,7 +259,7 @@ cell area leaves out taps and the macros.
      - Round 1: 7 added, 38 resized, 20 moved, 110 nets; round 2: 1 added, 2 resized, 1 moved, 6 nets; every check of its sign-off passed (the two pending rows then removed)
      - +0.030 (updated rules, sign-off)
      - 0
-     - +0.054 ff, +0.073 tt, +0.313 ss (sign-off)
+     - +0.054 ff, +0.073 tt, +0.145 ss (sign-off, functional mode)
      - none reported
      - 0 router violations, DRC and LVS clean, 0 antenna nets, no slew or capacitance miss
      - 653,995
@@ -274,6 +274,56 @@ cell area leaves out taps and the macros.
      - DRC and LVS clean, 0 antenna nets (both)
      - 653,712; 653,995
      - ``release``
+   * - u10
+     - g3's final database, the kit-update ECO on the shared round steps of 2587f3b
+     - Both rounds repeated in a second checkout; ``kit_eco_1.odb``, ``kit_eco.odb`` and ``kit_eco.v`` equal u9's byte for byte
+     - as u9
+     - 0
+     - as u9
+     - none reported
+     - as u9
+     - 653,995
+     - ``kit_update``
+   * - w1
+     - u9's database, power ECO of 812a669
+     - Round 1 stopped in detailed routing: the write select's copy drove the eight enables across the die from one drive-1 register
+     - not extracted
+     -
+     -
+     - none reported
+     - not finished
+     -
+     - ``power_eco``
+   * - w2
+     - u9's database, power ECO with the copied buffer tree
+     - Round 1: 49 added, 14 removed, 1 resized, 101 nets; extraction: the copy missed slew (2.89 ns) and capacitance; gating check +1.114 ns at ss
+     - +0.050 (updated rules, own extraction)
+     - 0
+     - +0.043 ff (own extraction)
+     - none reported
+     - 2 antenna nets
+     -
+     - ``power_eco``
+   * - w3
+     - u9's database, power ECO with the copy at the select's cell
+     - Round 1 as w2 with no electrical miss; round 2 stopped (STA-0341), its script edited during the run
+     - +0.050 (own extraction)
+     - 0
+     - +0.045 ff (own extraction)
+     - none reported
+     - 2 antenna nets
+     -
+     - ``power_eco``
+   * - w4
+     - u9's database, power ECO of 2587f3b
+     - Round 1: 49 added, 14 removed, 1 resized, 101 nets; round 2: 7 added, 1 resized, 1 moved, 17 nets; sign-off in the working build passed every check, its record row then written
+     - +0.053 (updated rules, sign-off)
+     - 0
+     - +0.053 ff, +0.078 tt, +0.148 ss (sign-off, functional mode)
+     - none reported
+     - 0 router violations, DRC and LVS clean, 0 antenna nets, 89.4 mW (estimate)
+     - 654,871
+     - ``power_eco``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

@@ -17,6 +17,14 @@ slave at 50 MHz.
 `SIGNOFF PASS qdm_slice: 29 passed` and `SIGNOFF PASS qdm_slice_eco: 30 passed`, with every
 own check of both databases passing. Its databases equal runs g3 and u9 byte for byte.
 
+**Release 1.1 is not declared yet.** Run w4 gates each SRAM port's clock by its own
+access, as an ECO on run u9's database under the updated kit (`qdm_slice_power`, from the
+RTL patch in `eco/`, `runs/power_eco.rst`). It brings the workload's power from 124.8 to
+89.4 mW (estimate, goal at most 95 mW), and its sign-off in the working build passed every
+check, with every own check passing. The release run, one `make signoff` from a clean
+checkout at one commit that builds and signs off all three databases, has not been made,
+so `qdm_slice_eco` of release 1.0 stays the database handed over until it passes.
+
 **`qdm_slice`** (run g3) is the frozen design's signed database. **`qdm_slice_eco`** (run
 u9) is the same design re-closed by ECO on the kit owner's update (27 cells banned, met1 to
 met3 capacitance +10%), in two rounds on the frozen database (round 1: 7 cells added, 38 resized,
@@ -43,28 +51,28 @@ working build (`build/signoff/qdm_slice/report.json` and
 `build/qdm_slice_eco/signoff/report.json`), recorded with `--record` in `runs/signoff.csv`,
 and the own checks; the release run's record check compares its figures with them.
 
-| Target | Limit | Run f3 | Run g3 (`qdm_slice`) | Run u9 (`qdm_slice_eco`, updated rules) |
-|---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | +0.099 ns | +0.116 ns | +0.030 ns (the update alone cost 0.42 ns: -0.304 ns on g3) |
-| Fabric clock | 20 ns, 0.6 ns uncertainty | met | met | met |
-| Hold at ss, tt and ff | 0 ns, 0.05 ns uncertainty | -0.122 ns at tt on one scan link | +0.045 ns at ff, +0.101 ns at tt, +0.331 ns at ss | +0.054 ns at ff, +0.073 ns at tt, +0.313 ns at ss |
-| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps, 0.953 ns | 129.3 ps, 0.351 ns | 133.5 ps, 0.382 ns |
-| Slew and capacitance | Liberty and SDC | 167 slew, 17 capacitance misses | none at any corner | none at any corner |
-| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass |
-| Scan shift | 25 MHz, 8 chains | every chain shifts | every chain shifts (`make scan-shift`) | every chain shifts on the ECO's netlist (`make eco-scan-shift`, run beside the release run) |
-| Outline | die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um | the same die, 46.04% starting utilization | ports, pins, pin order and outline kept (sign-off `frozen`) |
-| Throughput | at most 11 cycles per symbol | 11 | 11 (sign-off bench) | 11 (sign-off bench) |
-| Restore from the command register | at most 12 cycles | 7 (`make loops`) | 7 (`make loops`) | RTL unchanged |
-| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized | 69,599 synthesized at `NUM_CMAC` = 6 | the same netlist plus 8 cells |
-| Mutants, coverage | 85%, 70% in control; 90% | pass | 96.7% and 90%; 100% lines, 99.85% branches | pass (sign-off) |
-| Hold buffers | under 8% of cell area | 0.98% | 1.10% (640 buffers) | 1.12% (648, `eco-hold-share`) |
-| Banned cells of the kit update | none | none | none (`make banned-cells`) | none (`eco-check`, `eco-banned-cells`) |
-| Frozen cells in place | 95% | | | 99.99% (141,883 of 141,904, `eco-check`) |
-| Routing layers | met1 to met4 | pass | pass, 0 router violations | pass, 0 router violations |
-| IR drop | 3% per rail | 0.41% | 0.42% (estimate, SRAM view typical only) | 0.43% (estimate) |
-| Power | | 121.6 mW | 123.1 mW (estimate, 3 mW per SRAM assumed) | 124.8 mW (estimate) |
-| DRC, LVS | clean | clean | clean (236 rules; SRAMs as black boxes) | clean |
-| Antennas | none | 1 net | none | none |
+| Target | Limit | Run f3 | Run g3 (`qdm_slice`) | Run u9 (`qdm_slice_eco`, updated rules) | Run w4 (`qdm_slice_power`, updated rules) |
+|---|---|---|---|---|---|
+| Core clock, setup at ss_100C_1v60 with 5% OCV | 12.5 ns, 0.4 ns uncertainty | +0.099 ns | +0.116 ns | +0.030 ns (the update alone cost 0.42 ns: -0.304 ns on g3) | +0.053 ns |
+| Fabric clock | 20 ns, 0.6 ns uncertainty | met | met | met | met |
+| Hold at ss, tt and ff, functional mode | 0 ns, 0.05 ns uncertainty | -0.122 ns at tt on one scan link | +0.045 ns at ff, +0.091 ns at tt, +0.130 ns at ss | +0.054 ns at ff, +0.073 ns at tt, +0.145 ns at ss | +0.053 ns at ff, +0.078 ns at tt, +0.148 ns at ss |
+| Clock slew and port skew | 150 ps at tt, 0.5 ns | 589 ps, 0.953 ns | 129.3 ps, 0.351 ns | 133.5 ps, 0.382 ns | 133.5 ps, 0.387 ns |
+| Slew and capacitance | Liberty and SDC | 167 slew, 17 capacitance misses | none at any corner | none at any corner | none at any corner |
+| Port budgets | resampler 8.1 ns, FEC 5.6 ns, AHB 9 ns | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass | sdc and constrained pass |
+| Scan shift | 25 MHz, 8 chains | every chain shifts | every chain shifts (`make scan-shift`) | every chain shifts on the ECO's netlist (`make eco-scan-shift`, run beside the release run) | every chain shifts on the new netlist, chain 2 one flop longer (`make power-scan-shift`) |
+| Outline | die 6,409,000 to 6,411,000 um2 | 3,100.86 x 2,067.20 um | the same die, 46.04% starting utilization | ports, pins, pin order and outline kept (sign-off `frozen`) | run u9's ports, pins, pin order and outline kept (sign-off `frozen`) |
+| Throughput | at most 11 cycles per symbol | 11 | 11 (sign-off bench) | 11 (sign-off bench) | 11 (sign-off bench on the patched RTL) |
+| Restore from the command register | at most 12 cycles | 7 (`make loops`) | 7 (`make loops`) | RTL unchanged | 7 (`make power-loops` on the patched RTL) |
+| Cells | about 36,000, ceiling 72,000 | 69,501 synthesized | 69,599 synthesized at `NUM_CMAC` = 6 | the same netlist plus 8 cells | 69,720 synthesized from the patched RTL |
+| Mutants, coverage | 85%, 70% in control; 90% | pass | 96.7% and 90%; 100% lines, 99.85% branches | pass (sign-off) | 96.7% and 90%; 100% lines, 99.85% branches |
+| Hold buffers | under 8% of cell area | 0.98% | 1.10% (640 buffers) | 1.12% (648, `eco-hold-share`) | 1.13% (655, `power-hold-share`) |
+| Banned cells of the kit update | none | none | none (`make banned-cells`) | none (`eco-check`, `eco-banned-cells`) | none (`power-check`, `power-banned-cells`) |
+| Frozen cells in place | 95% | | | 99.99% (141,883 of 141,904, `eco-check`) | 99.99% of run u9's (141,900 of 141,915, `power-check`) |
+| Routing layers | met1 to met4 | pass | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations |
+| IR drop | 3% per rail | 0.41% | 0.42% (estimate, SRAM view typical only) | 0.43% (estimate) | 0.39% (estimate) |
+| Power | | 121.6 mW | 123.1 mW (estimate, 3 mW per SRAM assumed) | 124.8 mW (estimate) | 89.4 mW (estimate, goal at most 95 mW; SRAM clocks gated, enable setup at ss +1.116 ns worst) |
+| DRC, LVS | clean | clean | clean (236 rules; SRAMs as black boxes) | clean | clean |
+| Antennas | none | 1 net | none | none | none |
 
 The cell count is 1.9 times the planned 36,000 although the cell area (0.51 mm2 at
 synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest the plan
