@@ -148,7 +148,7 @@ ECO_SIGNOFF_FLAGS ?=
 eco-signoff: eco $(ECO_BUILD)/frozen_synth.v $(ECO_BUILD)/frozen.placements.tsv $(ECO_BUILD)/kit_eco.placements.tsv
 	status=0; \
 	signoff run signoff/qdm_slice_eco.toml -j 4 $(ECO_SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff || status=1; \
-	for check in kit-update-faults eco-check eco-check-faults eco-hold-share eco-banned-cells; do \
+	for check in kit-update-faults eco-check eco-check-faults eco-hold-share eco-banned-cells eco-scan-shift; do \
 	  echo "eco-signoff: running $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "eco-signoff: $$check FAILED"; status=1; }; \
 	done; \

@@ -210,3 +210,25 @@ passed: ``power-check`` and its planted faults, hold buffers 1.13% of
 cell area (655), no banned cell, every chain of the new netlist shifts (809, 809, 811,
 809, 810, 809, 810 and 106 flops), restore 7 and carrier loop 11 cycles on the patched
 RTL, and the gating bench with both planted faults failing.
+
+.. image:: placement_power.png
+   :alt: Placement of run w4: SRAM interface cells in red against the macros, clock gates in green, among them the sixteen port gates beside the macros' clock pins
+
+The picture is ``scripts/placement_picture.sh build/qdm_slice_power/power_eco.odb``.
+
+Not run or not checked
+----------------------
+
+- The release run of 1.1 (``runs/release.rst``). The figures above are the working build's.
+- ``make signoff`` with the three sign-offs side by side has not run end to end; each of
+  its three parts ran on its own.
+- The ECO session times the nets it changes on the Liberty's wire load, so its own
+  estimates after placement (setup -0.977 ns at ss in w4's round 1) say nothing; the
+  rounds are judged on their extraction.
+- The gating bench infers cycle 0 of a channel change from the first selected edge
+  within 3 to 5 core cycles of the write's data phase; it drives the bus only, so a retune
+  exactly at the end of busy and a refused retune are not reached; its signal source is
+  its own, since Icarus does not compile the locked channel package.
+- Sign-off counts 268 nets rerouted against the 118 that the two rounds routed again; the
+  difference is the neighbours that the detailed router touched, which was not checked
+  net by net.

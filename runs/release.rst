@@ -63,3 +63,18 @@ in the working build on the same netlist and every chain shifted.
 
 The figures of both databases are those of the README's table (runs g3 and u9), which the
 release run's record check compared within 2%.
+
+Release 1.1
+-----------
+
+The release run of 1.1 has not been made. It is one ``make signoff`` at one commit, in a
+fresh clone placed beside the project's folder so that the lock is present, with an empty
+``build/`` and no pull while it runs. ``make signoff`` now runs the three sign-offs side
+by side once ``6_final.odb`` exists, each command at 4 jobs and each ECO session at 8
+threads. From the step times of the runs so far, it should take about 6 hours: 3 h 18 min
+to ``6_final.odb`` (r1), about 35 min for the kit-update ECO's two rounds and extractions
+(u10), about 60 min for the power ECO's two rounds, extractions and gating check (w4), and
+about 50 min for the power ECO's sign-off and own checks (w4), while the frozen database's
+and the kit-update ECO's sign-offs run beside them. Its record must compare
+``6_final.odb`` and ``kit_eco.odb`` with runs g3 and u9 by MD5, and ``power_eco.odb`` with
+run w4 (``0b183138``).

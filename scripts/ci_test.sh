@@ -43,8 +43,14 @@ fi
 scripts/xcheck.sh
 scripts/measure_loops.sh
 
-# Patched RTL of the power ECO: the testbench, the loop latencies and the gating bench, which must fail on
-# its planted faults
+# Kit update views, and the update script's stop on each planted bad input
+step "kit update views"
+make kit-update
+step "kit update stops on planted bad inputs"
+make kit-update-faults
+
+# Patched RTL of the power ECO, whose configuration takes the kit update's extraction rules: the testbench, the
+# loop latencies and the gating bench, which must fail on its planted faults
 step "patched RTL of the power ECO"
 make power-rtl
 signoff run signoff/qdm_slice_power.toml --only lock,design,bench --out build/ci/power_function | tee build/ci/power_function.log
@@ -52,12 +58,6 @@ tail -n 1 build/ci/power_function.log | grep -q '^SIGNOFF PARTIAL' || { echo "te
 make power-loops
 make gating-bench
 make gating-bench-faults
-
-# Kit update views, and the update script's stop on each planted bad input
-step "kit update views"
-make kit-update
-step "kit update stops on planted bad inputs"
-make kit-update-faults
 
 # Flow through placement, which stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply

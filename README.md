@@ -105,7 +105,7 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 | `make power-eco`, `make power-signoff` | the power ECO on the kit-update ECO's database in two rounds (`build/qdm_slice_power/`), its extraction, timing and gating check, then its sign-off and own checks (`power-check`, `power-check-faults`, `power-hold-share`, `power-banned-cells`, `power-scan-shift`, `power-loops`, `gating-bench`, `gating-bench-faults`) |
 | `make gating-bench`, `make gating-bench-faults` | the bench of the state store's clock gating on the patched copy, edge by edge at all sixteen macro clock pins, and its planted faults |
 | `make power-sources` | the power grid's feed points, printed for the sign-off configurations |
-| `make eco`, `make eco-signoff` | the kit-update ECO on the frozen database in two rounds (`build/qdm_slice_eco/`), then its sign-off and own checks (`eco-check`, `eco-check-faults`, `eco-hold-share`, `eco-banned-cells`, `kit-update-faults`); `make eco-scan-shift` shifts every chain of the ECO's netlist |
+| `make eco`, `make eco-signoff` | the kit-update ECO on the frozen database in two rounds (`build/qdm_slice_eco/`), then its sign-off and own checks (`eco-check`, `eco-check-faults`, `eco-hold-share`, `eco-banned-cells`, `kit-update-faults`, and `eco-scan-shift`, which shifts every chain of the ECO's netlist) |
 | `scripts/layout_picture.sh`, `scripts/placement_picture.sh` | the layout picture and the placement picture with the SRAM interface cells and clock gates |
 
 `build/` holds every result and is rebuilt from the committed files. A flow stage reruns
