@@ -186,7 +186,10 @@ the SRAMs is an estimate):
      - 89.39 mW (goal at most 95)
 
 Sign-off of w4 in the working build (``build/qdm_slice_power/signoff``, signoff 1.6d):
-every check passed except ``record``, which had no row for ``qdm_slice_power`` yet:
+every check passed except ``record``, which had no row for ``qdm_slice_power`` yet. A
+second full run with ``--record`` (``build/qdm_slice_power/signoff_record``) wrote the 15
+rows of ``runs/signoff.csv`` and ended ``SIGNOFF PASS qdm_slice_power: 30 passed; not
+applicable: rebuilt, levels, faults, record``. The first run's lines:
 
 .. code-block:: text
 

@@ -28,3 +28,18 @@ qdm_slice_eco,setup_slack_ns,0.029647
 qdm_slice_eco,synth_cells,69599
 qdm_slice_eco,timed_endpoints,35793
 qdm_slice_eco,wire_length_um,4.3286e+06
+qdm_slice_power,bench_cycles_per_symbol,11
+qdm_slice_power,cell_area_um2,654871
+qdm_slice_power,core_area_um2,6.19323e+06
+qdm_slice_power,die_area_um2,6.4101e+06
+qdm_slice_power,excepted_endpoints,12400
+qdm_slice_power,exceptions,16
+qdm_slice_power,handed_over_cells_displaced_pct,0.0105697
+qdm_slice_power,hold_slack_ns,0.05277
+qdm_slice_power,max_delays_ns,12.5
+qdm_slice_power,period_ns,12.5
+qdm_slice_power,power_mw,89.3898
+qdm_slice_power,setup_slack_ns,0.053332
+qdm_slice_power,synth_cells,69720
+qdm_slice_power,timed_endpoints,35871
+qdm_slice_power,wire_length_um,4.34774e+06
