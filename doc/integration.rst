@@ -472,12 +472,14 @@ cycle to that chain.
 Open items
 ----------
 
-Run g3's ``qdm_slice`` and run u9's ``qdm_slice_eco`` each passed every check of their
-sign-off in the working build, and the project's pending list is empty. The release run,
-one ``make signoff`` from a clean checkout that builds and signs off both databases, is
-recorded in the runs folder and in the README, which says which database is handed over.
-The SRAM has a typical view only, so every timing path through an SRAM and every power and
-IR figure that includes the SRAMs is an estimate.
+Run g3's ``qdm_slice``, run u9's ``qdm_slice_eco`` and run w4's ``qdm_slice_power`` each
+passed every check of their sign-off in the working build, and the project's pending list
+is empty. Release 1.0, whose release run built and signed off the first two, hands over
+``qdm_slice_eco``. The release run of 1.1, one ``make signoff`` from a clean checkout that
+builds and signs off all three, has not been made, so ``qdm_slice_power`` is not yet the
+database handed over; the README says which one is. The SRAM has a typical view only, so
+every timing path through an SRAM and every power and IR figure that includes the SRAMs
+is an estimate.
 
 Hand-off views
 --------------

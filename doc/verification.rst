@@ -417,8 +417,69 @@ ports, for the reasons below, so no test can kill them.
        it has seen the flag fall through two synchronizer flops, by which time the
        acknowledge has long been low. No completion or request is invented.
 
+State store clocks
+------------------
+
+From release 1.1 the SRAM ports are clocked only around an access (specification,
+section State store clocks). The locked testbench and model are those of release 1.0, so
+the gating has a bench of its own, ``tb/qdm_gating_tb.sv`` (``make gating-bench``, Icarus,
+about 12 s). It drives ``qdm_slice`` from its ports and counts the rising edges at all
+sixteen macro clock pins, comparing every edge with the rule computed from the sampled
+``csb0`` and ``csb1``, core reset and ``scan_en``, and each channel change with its
+windows (port 1 at edges 1 to 5 of a restore, port 0 at edges 4 to 8 of a save).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Port 0 edges
+     - Port 1 edges
+   * - Power-up reset, then a retune
+     - 120 (15 a macro, all in reset)
+     - 120
+   * - Save, leaving a locked channel for an entry never saved
+     - 40 (32 selected, 8 closing)
+     - 0
+   * - Save and restore in one change
+     - 40
+     - 40
+   * - Restore of a valid entry
+     - 0
+     - 40
+   * - Back-to-back retunes
+     - 40
+     - 80
+   * - Core reset after read edge 2 of a restore
+     - 72 (9 a macro in reset)
+     - 88
+   * - Retune right after core reset
+     - 0
+     - 0
+   * - Core reset after write edge 2 of a save
+     - 88
+     - 72
+   * - Shift mode with a core reset, then a test-mode reset
+     - 2,464 (308 a macro)
+     - 2,464
+   * - Core reset pulse of 4 ns
+     - 16
+     - 16
+
+The bench fails on a copy of the patched RTL with one port's gate held open (macro 5,
+port 1, first miss at core edge 17) and on one that drops the closing edge (24 misses,
+one for each macro in each of three saves), which ``make gating-bench-faults`` plants and
+requires. The locked testbench, coverage and mutants of sign-off run on the patched RTL
+too (run w4): the mutant draw left the release 1.0 survivors 35, 90 and 99, and its one
+mutant of the gating, a port 0 clock stuck at 0, was caught.
+
 Not tested
 ----------
+
+- The gating bench takes cycle 0 of a channel change from the first selected edge, 3 to
+  5 core cycles after the write's data phase, so a whole window moved by one cycle within
+  that range would pass. It reaches retunes from the bus only, so a retune in the first
+  cycle after busy ends and a refused retune are not tested, and it uses a signal source
+  of its own, since Icarus does not compile the locked channel package.
 
 - ``STATUS.REFUSED`` and ``STATUS.BUSY`` cannot be set from the bus. The register
   crossing spaces accesses beyond the 7-cycle busy window, so no ``RETUNE`` write meets

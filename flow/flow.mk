@@ -191,15 +191,20 @@ own-faults: $(FLOW_RESULTS)/6_final.odb
 	grep 'scan_shift: FAIL, 1 chains' $(FLOW_FAULTS)/scan_shift.log
 	@echo "own-faults: every own check fails on its planted fault"
 
-# Sign-off: the frozen database's, the kit-update ECO's (eco/eco.mk) and the power ECO's (eco/power.mk), side by
-# side once the final database is written, each running the command in full and then its own checks whatever the
-# others gave. The ECOs' OpenROAD sessions use 8 threads, and each sign-off command 4 jobs.
+# Sign-off: the frozen database's, the kit-update ECO's (eco/eco.mk) and the power ECO's (eco/power.mk), each
+# running the command in full and then its own checks whatever the others gave. One sign-off runs at a time beside
+# the next ECO's build, since a sign-off of this block holds up to 20 GB: three side by side ran out of memory.
+# The ECOs' OpenROAD sessions use 8 threads, and each sign-off command 4 jobs.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := xcheck loops check-floorplan hold-share banned-cells scan-shift own-faults
 SIGNOFF_FLAGS ?=
+SIGNOFF_STAGE = $(MAKE) --no-print-directory -k ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" POWER_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 signoff: $(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory -k -j 3 main-signoff eco-signoff power-signoff \
-	  ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" POWER_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	status=0; \
+	$(SIGNOFF_STAGE) -j 2 main-signoff eco || status=1; \
+	$(SIGNOFF_STAGE) -j 2 eco-signoff power-eco || status=1; \
+	$(SIGNOFF_STAGE) power-signoff || status=1; \
+	exit $$status
 
 .PHONY: main-signoff
 main-signoff: $(FLOW_RESULTS)/6_final.odb

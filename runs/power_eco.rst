@@ -223,8 +223,9 @@ Not run or not checked
 ----------------------
 
 - The release run of 1.1 (``runs/release.rst``). The figures above are the working build's.
-- ``make signoff`` with the three sign-offs side by side has not run end to end; each of
-  its three parts ran on its own.
+- ``make signoff`` has not run end to end in its present order (``runs/release.rst``);
+  each of its three sign-offs ran on its own, and a first order with all three side by
+  side ran out of memory.
 - The ECO session times the nets it changes on the Liberty's wire load, so its own
   estimates after placement (setup -0.977 ns at ss in w4's round 1) say nothing; the
   rounds are judged on their extraction.

@@ -69,12 +69,25 @@ Release 1.1
 
 The release run of 1.1 has not been made. It is one ``make signoff`` at one commit, in a
 fresh clone placed beside the project's folder so that the lock is present, with an empty
-``build/`` and no pull while it runs. ``make signoff`` now runs the three sign-offs side
-by side once ``6_final.odb`` exists, each command at 4 jobs and each ECO session at 8
-threads. From the step times of the runs so far, it should take about 6 hours: 3 h 18 min
-to ``6_final.odb`` (r1), about 35 min for the kit-update ECO's two rounds and extractions
-(u10), about 60 min for the power ECO's two rounds, extractions and gating check (w4), and
-about 50 min for the power ECO's sign-off and own checks (w4), while the frozen database's
-and the kit-update ECO's sign-offs run beside them. Its record must compare
-``6_final.odb`` and ``kit_eco.odb`` with runs g3 and u9 by MD5, and ``power_eco.odb`` with
-run w4 (``0b183138``).
+``build/`` and no pull while it runs. Its record must compare ``6_final.odb`` and
+``kit_eco.odb`` with runs g3 and u9 by MD5, and ``power_eco.odb`` with run w4
+(``0b183138``).
+
+A first ``make signoff`` of the working build ran the three sign-offs side by side once
+the databases existed (each command at 4 jobs), beside a CI run. The power ECO's
+``signoff run`` was killed by the kernel for want of memory after 11 minutes:
+
+.. code-block:: text
+
+   Out of memory: Killed process 16162 (python3) total-vm:15765424kB, anon-rss:10906588kB
+
+At that moment two other sign-off processes held 8.3 and 6.2 GB and three DRC sessions
+4.5 GB each, on a 47 GB machine. ``make signoff`` therefore runs one sign-off at a time
+beside the next ECO's build: the frozen database's sign-off beside the kit-update ECO,
+then the kit-update ECO's sign-off beside the power ECO, then the power ECO's sign-off.
+From the step times so far the release run should take about 6 h 15 min: 3 h 18 min to
+``6_final.odb`` (r1), about 55 min for the frozen database's sign-off and own checks
+(r1), about 65 min for the power ECO's two rounds, extractions and gating check (w4),
+longer than the kit-update ECO's sign-off beside it, and about 55 min for the power
+ECO's sign-off and own checks (w4). That is more than the six hours aimed at. This
+arrangement of ``make signoff`` has not run end to end.

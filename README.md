@@ -96,7 +96,7 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/qdm_slice/` |
 | `make cts`, `make grt`, `make route`, `make finish` | back-end stages to `6_final.odb` and its GDS |
 | `make repair` | post-route repair of the routed database (`5_repair.odb`) on sign-off's extraction at ss, tt and ff, routing only the nets it changes (62 min in run g3) |
-| `make signoff` | every stage to the final database, then side by side: `signoff run` in full with every own check (`make main-signoff`), the kit-update ECO with its sign-off and own checks (`make eco-signoff`), and the power ECO with its sign-off and own checks (`make power-signoff`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to the final database, then `signoff run` in full with every own check (`make main-signoff`) beside the kit-update ECO, its sign-off and own checks (`make eco-signoff`) beside the power ECO, and the power ECO's sign-off and own checks (`make power-signoff`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make xcheck`, `make loops`, `make check-floorplan`, `make banned-cells`, `make hold-share`, `make scan-shift` | the project's own checks one at a time |
 | `make pin-orders` | the resampler and FEC pin orders in `doc/`, from the signed database (give `HANDOFF_RUN`, the run's name) |
 | `make views`, `make views-main`, `make views-eco`, `make views-power` | hand-off views of each database under `build/views/`: GDS, LEF abstract, Liberty models per corner, netlist, SPEF per corner and a self-contained SDC |
