@@ -82,7 +82,10 @@ the databases existed (each command at 4 jobs), beside a CI run. The power ECO's
    Out of memory: Killed process 16162 (python3) total-vm:15765424kB, anon-rss:10906588kB
 
 At that moment two other sign-off processes held 8.3 and 6.2 GB and three DRC sessions
-4.5 GB each, on a 47 GB machine. ``make signoff`` therefore runs one sign-off at a time
+4.5 GB each, on a 47 GB machine. The other two went on and gave ``SIGNOFF PASS qdm_slice:
+30 passed`` and ``SIGNOFF PASS qdm_slice_eco: 31 passed`` with every own check passing
+(``eco-scan-shift`` now among them), so release 1.0 still signs off on the present flow
+(working build, commit efb3d49's flow, 42 min in all). ``make signoff`` therefore runs one sign-off at a time
 beside the next ECO's build: the frozen database's sign-off beside the kit-update ECO,
 then the kit-update ECO's sign-off beside the power ECO, then the power ECO's sign-off.
 From the step times so far the release run should take about 6 h 15 min: 3 h 18 min to

@@ -84,7 +84,7 @@ synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest t
 The project needs the installed sign-off command `signoff` (version 1.6 or later), which
 is the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
 OpenROAD, OpenSTA (`sta`, for `make views-timing`), Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its
-Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, the sky130A PDK under
+Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, GNU patch (for the release 1.1 RTL patch), the sky130A PDK under
 `$PDK_ROOT` with its SRAM macros, and the sky130hd platform files under `$FLOW_HOME`.
 
 ## Use
