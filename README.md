@@ -22,9 +22,10 @@ access, as an ECO on run u9's database under the updated kit (`qdm_slice_power`,
 RTL patch in `eco/`, `runs/power_eco.rst`). It brings the workload's power from 124.8 to
 89.4 mW (estimate, goal at most 95 mW). Its sign-off in the working build gave
 `SIGNOFF PASS qdm_slice_power: 30 passed` (the run that wrote its rows of
-`runs/signoff.csv` with `--record`), and every own check passed. The release run, one `make signoff` from a clean
-checkout at one commit that builds and signs off all three databases, has not been made,
-so `qdm_slice_eco` of release 1.0 stays the database handed over until it passes.
+`runs/signoff.csv` with `--record`), and every own check passed. The release run, one
+`make signoff` from a clean checkout at one commit that builds and signs off all three
+databases, has not been made, so `qdm_slice_eco` of release 1.0 stays the database handed
+over until it passes.
 
 **`qdm_slice`** (run g3) is the frozen design's signed database. **`qdm_slice_eco`** (run
 u9) is the same design re-closed by ECO on the kit owner's update (27 cells banned, met1 to
@@ -33,14 +34,15 @@ met3 capacitance +10%), in two rounds on the frozen database (round 1: 7 cells a
 moved, 6 nets), with 99.99% of the frozen standard cells in place and ports, pins and
 outline kept. **The ECO database is the one handed over** under the updated kit; g3's stays
 the reference of the frozen design. Nothing stands open in `signoff/pending`. The
-integration notes (`doc/integration.rst`) give g3's and u9's figures, and the pin orders in
-`doc/` come from g3's database, which the ECO keeps.
+integration notes (`doc/integration.rst`) give the figures of g3, u9 and w4, and the pin
+orders in `doc/` come from g3's database, which both ECOs keep.
 
 **RTL freeze** is declared on the RTL of commit 76859cc. One change followed, in commit
 1da179d: the bench run `test=hold,retune_window` of the second review (case C5 in
 `doc/design_review.rst`) failed on a fallback that reset the new channel's restored state
 after a channel change, and the slicer now drops a fallback whose window closes in the flush
-cycle. The outline fixed at RTL freeze is a die of 3,100.86 x 2,067.20 um (6.410 mm2), now
+cycle. Release 1.1 leaves `rtl/` as it is: its change is a patch in `eco/`, applied to a
+copy, with the SRAMs' share of the power breakdown as its reason. The outline fixed at RTL freeze is a die of 3,100.86 x 2,067.20 um (6.410 mm2), now
 a goal of the specification's limits and given to the floorplan script as it is.
 
 ## Targets and results
