@@ -189,7 +189,10 @@ Sign-off of w4 in the working build (``build/qdm_slice_power/signoff``, signoff 
 every check passed except ``record``, which had no row for ``qdm_slice_power`` yet. A
 second full run with ``--record`` (``build/qdm_slice_power/signoff_record``) wrote the 15
 rows of ``runs/signoff.csv`` and ended ``SIGNOFF PASS qdm_slice_power: 30 passed; not
-applicable: rebuilt, levels, faults, record``. The first run's lines:
+applicable: rebuilt, levels, faults, record``. A third, ``make power-signoff`` at commit
+c95271f, compared the figures with those rows and gave ``SIGNOFF PASS qdm_slice_power: 31
+passed; not applicable: rebuilt, levels, faults``, every own check passing, in 35 min. The
+first run's lines:
 
 .. code-block:: text
 

@@ -21,8 +21,9 @@ own check of both databases passing. Its databases equal runs g3 and u9 byte for
 access, as an ECO on run u9's database under the updated kit (`qdm_slice_power`, from the
 RTL patch in `eco/`, `runs/power_eco.rst`). It brings the workload's power from 124.8 to
 89.4 mW (estimate, goal at most 95 mW). Its sign-off in the working build gave
-`SIGNOFF PASS qdm_slice_power: 30 passed` (the run that wrote its rows of
-`runs/signoff.csv` with `--record`), and every own check passed. The release run, one
+`SIGNOFF PASS qdm_slice_power: 31 passed` (`make power-signoff`, with the record check
+against the rows that an earlier run wrote into `runs/signoff.csv`), and every own check
+passed. The release run, one
 `make signoff` from a clean checkout at one commit that builds and signs off all three
 databases, has not been made, so `qdm_slice_eco` of release 1.0 stays the database handed
 over until it passes.
