@@ -104,3 +104,21 @@ power-signoff: power-eco $(POWER_SYNTH) $(ECO_BUILD)/kit_eco.placements.tsv $(PO
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "power-signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Signal routes of the handed-over and the power ECO databases compared net by net, on the DEF files that
+# sign-off's frozen check writes (run power-signoff first): which nets the ECO added or reconnected, which kept
+# their pins but were routed again, and how far those lie from the ECO's own nets
+POWER_ROUTES := $(POWER_BUILD)/signoff/frozen
+power-route-compare:
+	python3 scripts/compare_routes.py $(POWER_ROUTES)/start.def $(POWER_ROUTES)/final.def | tee $(POWER_BUILD)/route_compare.txt
+
+# The comparison on a small written case, and its stop on a DEF cut inside the NETS section
+route-compare-test:
+	@mkdir -p build/ci
+	python3 scripts/compare_routes.py tests/cases/routes/start.def tests/cases/routes/final.def | tee build/ci/route_compare.txt
+	grep -qx 'kept 1, removed 0, added 1, reconnected 1, rerouted with the same pins 1' build/ci/route_compare.txt
+	grep -q '<=20: 1,' build/ci/route_compare.txt
+	if python3 scripts/compare_routes.py tests/cases/routes/start.def tests/cases/routes/broken.def; then \
+	  echo "route-compare-test: the comparison read a DEF cut inside its NETS section"; exit 1; fi
+	@echo "route-compare-test: pass"
+.PHONY: power-route-compare route-compare-test

@@ -59,6 +59,10 @@ make power-loops
 make gating-bench
 make gating-bench-faults
 
+# Net-by-net route comparison on its written case, and its stop on a cut DEF
+step "route comparison"
+make route-compare-test
+
 # Flow through placement, which stops on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply
 step "flow through placement"
