@@ -122,7 +122,29 @@ Run w4 is ``make power-eco`` at commit 2587f3b, on ``kit_eco.odb`` of run u9 (md
 
 Sign-off counts 56 cells added, 14 removed, 2 resized, 1 moved and 268 nets rerouted
 against ``kit_eco.odb``, the last figure including the neighbours that the router
-touched. 141,900 of the 141,915 standard cells of ``kit_eco.odb`` stand where they were
+touched. ``make power-route-compare`` (``scripts/compare_routes.py``) reads the two DEF
+files that sign-off's frozen check wrote and compares every signal net's wires as a set
+of segments and vias (written order ignored):
+
+.. code-block:: text
+
+   nets in start 76767, in final 76809
+   kept 76540, removed 0, added 42, reconnected 79, rerouted with the same pins 148
+   distance from a rerouted net's changed wires to the nearest wire of a removed, added or
+   reconnected net (um): 0: 113, <=2: 5, <=5: 7, <=20: 3, >20 or none within 50: 20
+   cells other than fill removed, resized or moved: 16; rerouted nets with a pin on one of them: 5
+   compare_routes: 148 rerouted, 20 farther than 20 um from an ECO net
+
+The ECO's own nets are the 42 added and 79 reconnected (121; the rounds routed 101 and
+17 again, some in both; the 112 antenna diodes of the two rounds join nets that they
+reconnect). Of the 148 nets routed again with their pins, 113 have changed wires that
+touch an ECO net's wires and 15 lie within 20 um of one. Of the 20 farther away, 19 have
+changed wires within 0.34 um of another rerouted net's changed wires, so they are the
+router's second-order rip-ups; the last (``net16870``) changed 10 elements along 200 um
+of one track, 28.9 um from both an ECO net and another rerouted net, and its cause was
+not found. Four of the far nets were read element by element: their changes start where
+the via from li1 moved to another access point of the same pin (``_034722_``, ``net1460``,
+``_016959_``, ``taps_flat[683]``). 141,900 of the 141,915 standard cells of ``kit_eco.odb`` stand where they were
 (99.99%, ``make power-check``).
 
 The gating check on the final extraction at ss (``eco/gating_check.tcl``,
@@ -236,6 +258,7 @@ Not run or not checked
   within 3 to 5 core cycles of the write's data phase; it drives the bus only, so a retune
   exactly at the end of busy and a refused retune are not reached; its signal source is
   its own, since Icarus does not compile the locked channel package.
-- Sign-off counts 268 nets rerouted against the 118 that the two rounds routed again; the
-  difference is the neighbours that the detailed router touched, which was not checked
-  net by net.
+- Of the 148 nets that the router took up with their pins unchanged, one (``net16870``)
+  lies 28.9 um from any other changed wire; why the router moved it was not found. The
+  comparison reads wire geometry only, not the nets' timing or antenna effect (sign-off
+  judges those on the whole database).

@@ -99,7 +99,7 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, GNU patch (for the re
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/qdm_slice/` |
 | `make cts`, `make grt`, `make route`, `make finish` | back-end stages to `6_final.odb` and its GDS |
 | `make repair` | post-route repair of the routed database (`5_repair.odb`) on sign-off's extraction at ss, tt and ff, routing only the nets it changes (62 min in run g3) |
-| `make signoff` | every stage to the final database, then `signoff run` in full with every own check (`make main-signoff`) beside the kit-update ECO, its sign-off and own checks (`make eco-signoff`) beside the power ECO, and the power ECO's sign-off and own checks (`make power-signoff`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to the final database, then three sign-offs one after another, each `signoff run` in full with its own checks: the frozen database's (`make main-signoff`), the kit-update ECO's (`make eco-signoff`) and the power ECO's (`make power-signoff`), with the two ECOs built beside the first two; it fails if any of the three fails or does not run. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make xcheck`, `make loops`, `make check-floorplan`, `make banned-cells`, `make hold-share`, `make scan-shift` | the project's own checks one at a time |
 | `make pin-orders` | the resampler and FEC pin orders in `doc/`, from the signed database (give `HANDOFF_RUN`, the run's name) |
 | `make views`, `make views-main`, `make views-eco`, `make views-power` | hand-off views of each database under `build/views/`: GDS, LEF abstract, Liberty models per corner, netlist, SPEF per corner and a self-contained SDC |
@@ -108,6 +108,7 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, GNU patch (for the re
 | `make power-rtl`, `make power-synth` | the release 1.1 RTL patch (`eco/state_store_gating.patch`) applied to a copy under `build/qdm_slice_power/source` with its own design description, and that copy's synthesis |
 | `make power-eco`, `make power-signoff` | the power ECO on the kit-update ECO's database in two rounds (`build/qdm_slice_power/`), its extraction, timing and gating check, then its sign-off and own checks (`power-check`, `power-check-faults`, `power-hold-share`, `power-banned-cells`, `power-scan-shift`, `power-loops`, `gating-bench`, `gating-bench-faults`) |
 | `make gating-bench`, `make gating-bench-faults` | the bench of the state store's clock gating on the patched copy, edge by edge at all sixteen macro clock pins, and its planted faults |
+| `make power-route-compare`, `make route-compare-test` | the power ECO's signal routes against the handed-over database's, net by net, on the DEF files of sign-off's frozen check; and the comparison on a written case in `tests/cases/routes/` |
 | `make power-sources` | the power grid's feed points, printed for the sign-off configurations |
 | `make eco`, `make eco-signoff` | the kit-update ECO on the frozen database in two rounds (`build/qdm_slice_eco/`), then its sign-off and own checks (`eco-check`, `eco-check-faults`, `eco-hold-share`, `eco-banned-cells`, `kit-update-faults`, and `eco-scan-shift`, which shifts every chain of the ECO's netlist) |
 | `scripts/layout_picture.sh`, `scripts/placement_picture.sh` | the layout picture and the placement picture with the SRAM interface cells and clock gates |
