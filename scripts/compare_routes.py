@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the signal routes of two DEF files of one block, net by net.
-
-Usage: compare_routes.py START.def FINAL.def [--near UM]
-
-Components other than fill, decap and tap cells whose master or placement changed are counted, and a rerouted net with a pin on
-one of them is marked. Each net's routed wires are read as a set of segments and vias (DEF's '*' expanded), so that a
-net written in another order is not counted as changed. Nets are sorted into: kept, removed,
-added, connection changed (other pins), and route changed with the same pins. For each net of
-the last kind the script gives the distance from its changed wires to the nearest wire of a
-removed, added or reconnected net in the final database (the ECO's own nets), and counts
-those farther than --near um (default 20) as changed without an ECO net nearby.
-
-It exits 1 when a file has no NETS section, a net entry cannot be read, or a net is seen twice.
-"""
+"""Route comparison of two DEF files"""
 import argparse
 import re
 import sys
@@ -27,7 +14,7 @@ def fail(message):
 
 
 def read_nets(path):
-    """Return {net: (pins, wires, dbu)} from the NETS section."""
+    print(f"compare_routes: reading the nets of {path}", flush=True)
     nets = {}
     dbu = None
     section = False
@@ -61,7 +48,6 @@ def read_nets(path):
 
 
 def read_components(path):
-    """Return {instance: (master, placement)} from the COMPONENTS section."""
     cells = {}
     section = False
     with open(path) as handle:
@@ -88,6 +74,7 @@ def parse_entry(text, path):
     parts = head.split(None, 1)
     name = parts[0]
     pins = frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", parts[1] if len(parts) > 1 else ""))
+    # Read each wire element as a set member, with '*' expanded, so that the written order does not count
     wires = set()
     routed = re.search(r"\+ (?:ROUTED|FIXED|COVER) ", text)
     if routed:
@@ -131,10 +118,12 @@ def box_distance(a, b):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Sort the nets of FINAL against START into kept, removed, added, "
+                                     "reconnected and rerouted with the same pins, and give each rerouted net's "
+                                     "distance to the nearest wire of the other changed nets")
     parser.add_argument("start")
     parser.add_argument("final")
-    parser.add_argument("--near", type=float, default=20.0)
+    parser.add_argument("--near", type=float, default=20.0, help="distance in um beyond which a rerouted net is listed")
     args = parser.parse_args()
     start, dbu = read_nets(args.start)
     final, dbu_final = read_nets(args.final)
@@ -152,7 +141,7 @@ def main():
     rerouted = sorted(n for n in common if start[n][0] == final[n][0] and start[n][1] != final[n][1])
     kept = len(common) - len(reconnected) - len(rerouted)
 
-    # Wires of the ECO's own nets, binned on a coarse grid for the nearest-wire search
+    # Bin the ECO's own wires on a 50 um grid for the nearest-wire search
     grid = int(50 * dbu)
     bins = {}
     for name in added + reconnected:
@@ -166,7 +155,7 @@ def main():
                 for gy in range(box[1] // grid, box[3] // grid + 1):
                     bins.setdefault((gx, gy), []).append(box)
 
-    # Changed wires of every rerouted net, by net, for the second-order search
+    # Bin the rerouted nets' changed wires too, by net
     rerouted_bins = {}
     for name in rerouted:
         for box in boxes(start[name][1] ^ final[name][1]):
