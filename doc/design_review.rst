@@ -233,4 +233,8 @@ goal held. Rows R1 to R3 give the faults found.
      - ``make gating-bench``: the edges at all sixteen macro clock pins, edge by edge,
        for restores, saves, back-to-back retunes, a retune after core reset, a core
        reset during a restore and during a save, and shift mode. It fails on a gate
-       left open and on a gate that drops the closing edge (``make gating-bench-faults``).
+       left open and on a gate that drops the closing edge (``make gating-bench-faults``). ``make gating-proof``
+       proves the rule at the pins of every macro for every input sequence of the state
+       store, except after a core reset pulse shorter than a core period, which in test
+       mode leaves port 0 open until its next clocked edge (listed in the verification
+       plan, not fixed).

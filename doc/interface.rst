@@ -383,4 +383,7 @@ registers: read data, the restore latency, the register map and every port's tim
 those of release 1.0. A macro port is clocked at the edges where it is selected, at the
 one edge after its last selected edge, at every edge that the core domain is in reset
 ahead of (with ``core_rst_n`` low, and up to edge 2 after it rises), and at every edge
-while ``scan_en`` is high.
+while ``scan_en`` is high. In test mode ``core_rst_n`` reaches the core domain without the
+synchronizer, so hold it low across a core clock edge. A shorter pulse just after a write
+edge clears the closing enable and leaves port 0 of every macro open until its next
+clocked edge.

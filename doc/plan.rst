@@ -463,6 +463,11 @@ placed beside the port's clock pin. A port is selected at an edge when its chip 
 
 At any other edge the pin stays low. A port held low after a selected edge keeps its word
 line on, which the macro's views do not model, so the closing edge is never left out.
+One case escapes this in test mode, where ``core_rst_n`` bypasses the reset synchronizer.
+A core reset pulse that starts after a selected edge of port 0 and ends before the next
+core edge clears the closing enable, so that port stays open until its next clocked edge,
+at the latest the first edge with ``scan_en`` high. In functional mode the synchronizer
+holds the core domain in reset up to the next edge, which then closes the port.
 In a channel change that restores a valid entry, port 1 of every macro is clocked at
 edges 1 to 5. In a change that saves, port 0 is clocked at edges 4 to 8. A change to an
 entry that was never saved clocks no port 1, and a change that does not save clocks no

@@ -1,7 +1,8 @@
 # State store clock gating bench
 
 GATING_BUILD ?= build
-GATING_COPY := $(GATING_BUILD)/qdm_slice_power
+# The patched copy is the power ECO's, wherever GATING_BUILD points
+GATING_COPY = $(POWER_BUILD)
 GATING_PATCH := eco/state_store_gating.patch
 GATING_OUT := $(GATING_BUILD)/gating_bench
 GATING_FAULTS := tests/cases/gating
@@ -34,3 +35,42 @@ gating-bench-faults:
 	    || { tail -n 20 $$copy/bench.log; echo "gating-bench-faults: no '$$message' for $$name"; exit 1; }; \
 	done
 	@echo "gating-bench-faults: the bench fails on every planted fault"
+
+# Formal proof of the gating at the macro pins, on its own patched copy
+GATING_PROOF := $(GATING_BUILD)/gating_proof
+
+GATING_PROOF_TARGETS := gating-proof gating-proof-faults
+$(GATING_PROOF_TARGETS): SHELL := /bin/bash
+$(GATING_PROOF_TARGETS): .SHELLFLAGS := -o pipefail -ec
+.PHONY: $(GATING_PROOF_TARGETS)
+
+gating-proof:
+	@mkdir -p $(GATING_PROOF)
+	@echo "gating-proof: patching a copy of the RTL in $(GATING_PROOF)/copy"
+	@python3 eco/patch_rtl.py --patch $(GATING_PATCH) --out $(GATING_PROOF)/copy > $(GATING_PROOF)/copy.log 2>&1 \
+	  || { cat $(GATING_PROOF)/copy.log; echo "gating-proof: no patched copy"; exit 1; }
+	tb/formal/gating_proof.sh $(GATING_PROOF)/copy/source/rtl --out $(GATING_PROOF)/proof
+
+# The proof fails on each planted fault, and only at the expected pins
+gating-proof-faults:
+	@mkdir -p $(GATING_PROOF)/faults
+	@for case in "gate_left_open:macro 5 port 1 \(clk1\): idle_edge, " \
+	    "no_closing_edge:macro [0-7] port 0 \(clk0\): closing_edge, "; do \
+	  IFS=: read -r name message <<< "$$case"; \
+	  copy=$(GATING_PROOF)/faults/$$name; \
+	  echo "gating-proof-faults: $$name"; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  python3 eco/patch_rtl.py --patch $(GATING_PATCH) --out $$copy > $$copy/copy.log 2>&1 \
+	    || { cat $$copy/copy.log; echo "gating-proof-faults: no patched copy for $$name"; exit 1; }; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $$copy/source -i $(CURDIR)/$(GATING_FAULTS)/$$name.patch >> $$copy/copy.log 2>&1 \
+	    || { cat $$copy/copy.log; echo "gating-proof-faults: $$name.patch does not apply"; exit 1; }; \
+	  if tb/formal/gating_proof.sh $$copy/source/rtl --out $$copy/proof > $$copy/proof.log 2>&1; then \
+	    echo "gating-proof-faults: the proof passed the $$name fault"; exit 1; fi; \
+	  misses=$$(grep -E '^gating_proof: FAIL: macro ' $$copy/proof.log || true); \
+	  [[ -n $$misses ]] || { tail -n 20 $$copy/proof.log; echo "gating-proof-faults: no failed property for $$name"; exit 1; }; \
+	  if grep -Ev "$$message" <<< "$$misses"; then \
+	    echo "gating-proof-faults: $$name failed other properties than '$$message'"; exit 1; fi; \
+	  echo "$$misses"; \
+	done
+	@echo "gating-proof-faults: the proof fails on every planted fault"

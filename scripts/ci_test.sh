@@ -58,6 +58,8 @@ tail -n 1 build/ci/power_function.log | grep -q '^SIGNOFF PARTIAL' || { echo "te
 make power-loops
 make gating-bench
 make gating-bench-faults
+make gating-proof
+make gating-proof-faults
 
 # Net-by-net route comparison on its written case, and its stop on a cut DEF
 step "route comparison"

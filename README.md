@@ -87,7 +87,7 @@ synthesis) is near the planned 0.45 mm2. `NUM_CMAC` is at 6, the value nearest t
 The project needs the installed sign-off command `signoff` (version 1.6 or later), which
 is the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
 OpenROAD, OpenSTA (`sta`, for `make views-timing`), Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its
-Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, GNU patch (for the release 1.1 RTL patch), the sky130A PDK under
+Python module (`$PYTHON_EXE`), Magic and Netgen, SymbiYosys with ABC (for `make gating-proof`), Python 3, GNU patch (for the release 1.1 RTL patch), the sky130A PDK under
 `$PDK_ROOT` with its SRAM macros, and the sky130hd platform files under `$FLOW_HOME`.
 
 ## Use
@@ -108,6 +108,7 @@ Python module (`$PYTHON_EXE`), Magic and Netgen, Python 3, GNU patch (for the re
 | `make power-rtl`, `make power-synth` | the release 1.1 RTL patch (`eco/state_store_gating.patch`) applied to a copy under `build/qdm_slice_power/source` with its own design description, and that copy's synthesis |
 | `make power-eco`, `make power-signoff` | the power ECO on the kit-update ECO's database in two rounds (`build/qdm_slice_power/`), its extraction, timing and gating check, then its sign-off and own checks (`power-check`, `power-check-faults`, `power-hold-share`, `power-banned-cells`, `power-scan-shift`, `power-loops`, `gating-bench`, `gating-bench-faults`) |
 | `make gating-bench`, `make gating-bench-faults` | the bench of the state store's clock gating on the patched copy, edge by edge at all sixteen macro clock pins, and its planted faults |
+| `make gating-proof`, `make gating-proof-faults` | the formal proof of the same gating rule at the sixteen macro clock pins for every input sequence of the state store (SymbiYosys), and its planted faults |
 | `make power-route-compare`, `make route-compare-test` | the power ECO's signal routes against the handed-over database's, net by net, on the DEF files of sign-off's frozen check; and the comparison on a written case in `tests/cases/routes/` |
 | `make power-sources` | the power grid's feed points, printed for the sign-off configurations |
 | `make eco`, `make eco-signoff` | the kit-update ECO on the frozen database in two rounds (`build/qdm_slice_eco/`), then its sign-off and own checks (`eco-check`, `eco-check-faults`, `eco-hold-share`, `eco-banned-cells`, `kit-update-faults`, and `eco-scan-shift`, which shifts every chain of the ECO's netlist) |
