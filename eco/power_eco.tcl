@@ -144,7 +144,9 @@ if {$round == 1} {
   # Port 1's enable is its select or the capture gate's enable (the capture register or reset). Port 0's is its
   # select, the copy of the select, or reset.
   set gates 0
-  foreach macro [lsort [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]] {
+  # Take the macros in order of name, since a handle's string holds its address
+  set macro_names [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getName } else continue }]
+  foreach macro [lmap name [lsort -dictionary $macro_names] { $block findInst $name }] {
     set prefix [regsub {\.u_sram\.u_macro$} [$macro getName] ""]
     set capture_gate [find_instance $prefix.u_capture_gate.u_cell]
     set scan_net [pin_net $capture_gate SCE]
