@@ -203,9 +203,10 @@ SIGNOFF_STATUS = $(FLOW_BUILD)/signoff_status
 # other two slots from the start: the kit-update ECO and then the power ECO run beside the frozen
 # database's sign-off and the kit-update ECO's, so that the power ECO's sign-off can start as soon
 # as the kit-update ECO's ends. Each step writes its exit status; the last recipe judges them all.
+# The shell stops at the first failing command (-e), so each failure is caught where it happens.
 signoff: $(FLOW_RESULTS)/6_final.odb
 	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -k -j 3 signoff-main-step signoff-power-step; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-main-step signoff-power-step || true; \
 	status=0; \
 	for step in main eco power; do \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "signoff: $$step passed"; \
@@ -215,11 +216,11 @@ signoff: $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: signoff-main-step signoff-eco-step signoff-power-step
 signoff-main-step: $(FLOW_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory main-signoff; echo $$? > $(SIGNOFF_STATUS)/main
+	status=0; $(MAKE) --no-print-directory main-signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/main
 signoff-eco-step: eco | signoff-main-step
-	$(MAKE) --no-print-directory ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" eco-signoff; echo $$? > $(SIGNOFF_STATUS)/eco
+	status=0; $(MAKE) --no-print-directory ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" eco-signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/eco
 signoff-power-step: power-eco | signoff-eco-step
-	$(MAKE) --no-print-directory POWER_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" power-signoff; echo $$? > $(SIGNOFF_STATUS)/power
+	status=0; $(MAKE) --no-print-directory POWER_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" power-signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/power
 
 .PHONY: main-signoff
 main-signoff: $(FLOW_RESULTS)/6_final.odb
