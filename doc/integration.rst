@@ -475,9 +475,11 @@ Open items
 Run g3's ``qdm_slice``, run u9's ``qdm_slice_eco`` and run w4's ``qdm_slice_power`` each
 passed every check of their sign-off in the working build, and the project's pending list
 is empty. Release 1.0, whose release run built and signed off the first two, hands over
-``qdm_slice_eco``. The release run of 1.1, one ``make signoff`` from a clean checkout that
-builds and signs off all three, has not been made, so ``qdm_slice_power`` is not yet the
-database handed over; the README says which one is. The SRAM has a typical view only, so
+``qdm_slice_eco``. The release run of 1.1 (run r2) signed off the first two again from a
+clean checkout, but its power ECO did not repeat run w4's database, and its sign-off failed
+on the count of endpoints under timing exceptions (12,360 against w4's 12,400). Until a
+repeatable power ECO is signed off and released, ``qdm_slice_power`` is not the database
+handed over; the README says which one is. The SRAM has a typical view only, so
 every timing path through an SRAM and every power and IR figure that includes the SRAMs
 is an estimate.
 

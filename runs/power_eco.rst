@@ -247,10 +247,11 @@ The picture is ``scripts/placement_picture.sh build/qdm_slice_power/power_eco.od
 Not run or not checked
 ----------------------
 
-- The release run of 1.1 (``runs/release.rst``). The figures above are the working build's.
-- ``make signoff`` has not run end to end in its present order (``runs/release.rst``);
-  each of its three sign-offs ran on its own, and a first order with all three side by
-  side ran out of memory.
+- The figures above are the working build's. The release run r2 (``runs/release.rst``)
+  built another power ECO database, because the round 1 script took the macros in an
+  order set by memory addresses, and its sign-off failed on the record's excepted-endpoint
+  count. The script now takes them in order of name (commit c32b97b); the changed ECO has
+  not been signed off, so w4's figures are those of the earlier script.
 - The ECO session times the nets it changes on the Liberty's wire load, so its own
   estimates after placement (setup -0.977 ns at ss in w4's round 1) say nothing; the
   rounds are judged on their extraction.

@@ -67,30 +67,121 @@ release run's record check compared within 2%.
 Release 1.1
 -----------
 
-The release run of 1.1 has not been made. It is one ``make signoff`` at one commit, in a
-fresh clone placed beside the project's folder so that the lock is present, with an empty
-``build/`` and no pull while it runs. Its record must compare ``6_final.odb`` and
-``kit_eco.odb`` with runs g3 and u9 by MD5, and ``power_eco.odb`` with run w4
-(``0b183138``).
+Run r2 is one ``make signoff`` in a fresh clone of commit fe035dc placed beside the
+project's folder, so that the lock is present, with an empty ``build/`` (a link to an
+empty folder) and no pull while it ran. It started at 08:57 UTC and ended at 14:25,
+5 h 28 min in all, on a machine of 15 cores and 47 GB that ran only small jobs beside
+it. It built every stage of the frozen design, the kit-update ECO and the power ECO, and
+ran the three sign-offs one after another with their own checks, the ECOs being built
+beside the first two. It exited with status 2, because the power ECO's sign-off failed.
 
-A first ``make signoff`` of the working build ran the three sign-offs side by side once
-the databases existed (each command at 4 jobs), beside a CI run. The power ECO's
-``signoff run`` was killed by the kernel for want of memory after 11 minutes:
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Done at (UTC)
+   * - synthesis
+     - 08:58
+   * - detailed route (``5_route.odb``)
+     - 10:50
+   * - repair rounds and finish (``6_final.odb``)
+     - 12:20
+   * - kit-update ECO, round 1 and round 2 (``kit_eco.odb``)
+     - 12:43, 12:55
+   * - sign-off of ``qdm_slice`` and its own checks
+     - 13:00, 13:07
+   * - power ECO, round 1 and round 2 (``power_eco.odb``)
+     - 13:19, 13:31
+   * - sign-off of ``qdm_slice_eco`` and its own checks
+     - 13:42, 13:46
+   * - sign-off of ``qdm_slice_power`` and its own checks
+     - 14:20, 14:25
 
 .. code-block:: text
 
-   Out of memory: Killed process 16162 (python3) total-vm:15765424kB, anon-rss:10906588kB
+   SIGNOFF PASS qdm_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS qdm_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+   FAIL  record       16 of 17 items passed, 0 s
+           fail excepted_endpoints: 12360, recorded as 12400 (within 0.02)
+   SIGNOFF FAIL qdm_slice_power (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
-At that moment two other sign-off processes held 8.3 and 6.2 GB and three DRC sessions
-4.5 GB each, on a 47 GB machine. The other two went on and gave ``SIGNOFF PASS qdm_slice:
-30 passed`` and ``SIGNOFF PASS qdm_slice_eco: 31 passed`` with every own check passing
-(``eco-scan-shift`` now among them), so release 1.0 still signs off on the present flow
-(working build, commit efb3d49's flow, 42 min in all). ``make signoff`` therefore runs one sign-off at a time
-beside the next ECO's build: the frozen database's sign-off beside the kit-update ECO,
-then the kit-update ECO's sign-off beside the power ECO, then the power ECO's sign-off.
-From the step times so far the release run should take about 6 h 15 min: 3 h 18 min to
-``6_final.odb`` (r1), about 55 min for the frozen database's sign-off and own checks
-(r1), about 65 min for the power ECO's two rounds, extractions and gating check (w4),
-longer than the kit-update ECO's sign-off beside it, and about 55 min for the power
-ECO's sign-off and own checks (w4). That is more than the six hours aimed at. This
-arrangement of ``make signoff`` has not run end to end.
+The lock check passed in all three. Every own check of the three databases passed:
+``xcheck``, ``loops``, ``check-floorplan``, ``hold-share``, ``banned-cells``,
+``scan-shift`` and ``own-faults`` for ``qdm_slice``; ``kit-update-faults``,
+``eco-check``, ``eco-check-faults``, ``eco-hold-share``, ``eco-banned-cells`` and
+``eco-scan-shift`` for ``qdm_slice_eco``; ``power-check``, ``power-check-faults``,
+``power-hold-share``, ``power-banned-cells``, ``power-scan-shift``, ``power-loops``,
+``gating-bench`` and ``gating-bench-faults`` for ``qdm_slice_power``. Release 1.0
+therefore signs off again from a clean checkout, now with the lock present.
+
+.. list-table:: Databases of run r2 against the working build, MD5
+   :header-rows: 1
+
+   * - File
+     - Run r2
+     - Working build
+   * - ``6_final.odb``, ``6_final.v``
+     - 88f5087a, e4346250
+     - 88f5087a, e4346250 (g3)
+   * - ``kit_eco_1.odb``, ``kit_eco.odb``, ``kit_eco.v``
+     - 3b982661, ea4fad6e, 4a1ab31f
+     - the same (u9)
+   * - ``power_eco_1.odb``, ``power_eco.odb``, ``power_eco.v``
+     - 5cc81ce9, 1137748c, 4b82307e
+     - 78e108ee, 0b183138, d1afb163 (w4)
+
+The frozen database and the kit-update ECO repeat exactly. The power ECO does not. Its
+round 1 gated the macro clock pins in a loop over the eight macros that sorted the
+OpenROAD handles as strings, and a handle's string holds its memory address, so run r2
+took the macros in another order than run w4 (3, 7, 1, 5, 0, 4, 2, 6 against 0, 4, 2,
+6, 3, 7, 1, 5). The same gates, enables and buffers were made under other instance
+numbers, the router took slightly other paths, and round 2 added 6 hold buffers where
+w4 added 7. The record check compares the count of endpoints that the timing
+exceptions cover exactly, and that count moved from 12,400 to 12,360. Every other
+figure stayed within the record's bounds:
+
+.. list-table:: Sign-off figures of the power ECO database
+   :header-rows: 1
+
+   * - Figure
+     - Run w4 (working build)
+     - Run r2
+   * - Setup at ss, functional
+     - +0.053 ns
+     - +0.053 ns
+   * - Hold at ss, tt and ff, functional
+     - +0.148, +0.078, +0.053 ns
+     - +0.148, +0.078, +0.050 ns
+   * - Gating check at the 16 enable pins, ss
+     - +1.116 ns worst
+     - +1.116 ns worst
+   * - Power on the workload (estimate)
+     - 89.39 mW
+     - 89.39 mW
+   * - Clock-pin slew at tt, port skew at ss
+     - 133.5 ps, 0.387 ns
+     - 133.5 ps, 0.386 ns
+   * - IR drop
+     - 0.39%
+     - 0.39%
+   * - Cells added, removed, resized, moved
+     - 56, 14, 2, 1
+     - 55, 14, 2, 1
+   * - Nets rerouted
+     - 268
+     - 224
+   * - Timed endpoints, excepted endpoints
+     - 35,871, 12,400
+     - 35,851, 12,360
+   * - Router and DRC violations, LVS, antennas
+     - 0, 0, clean, none
+     - 0, 0, clean, none
+
+Commit c32b97b takes the macros in order of instance name. That changes the power
+ECO's output, so its database must be built again, signed off with ``--record`` in the
+working build and then released by another ``make signoff`` from a clean checkout. None
+of that has run yet. The first ``make signoff`` arrangement also stopped its summary at
+the first failing step, since make's shell runs with ``-e``; commit de6c982 catches each
+step's status so that the summary names every step that failed.
+
+Run r2's time, 5 h 28 min, is within the six hours aimed at.

@@ -324,6 +324,16 @@ cell area leaves out taps and the macros.
      - 0 router violations, DRC and LVS clean, 0 antenna nets, 89.4 mW (estimate)
      - 654,871
      - ``power_eco``
+   * - r2
+     - fe035dc, fresh clone beside the locked files
+     - Release run of 1.1: one ``make signoff``, 5 h 28 min; SIGNOFF PASS for ``qdm_slice`` and ``qdm_slice_eco`` (databases equal to g3 and u9), SIGNOFF FAIL for ``qdm_slice_power`` on the record's excepted-endpoint count (12,360 against 12,400), its power ECO not repeating w4; every own check passed
+     - +0.116; +0.030 (ECO); +0.053 (power ECO)
+     - 0
+     - +0.045; +0.054 (ECO); +0.050 (power ECO)
+     - none reported
+     - DRC and LVS clean, 0 antenna nets (all three)
+     - 653,712; 653,995; 654,799
+     - ``release``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

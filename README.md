@@ -17,16 +17,21 @@ slave at 50 MHz.
 `SIGNOFF PASS qdm_slice: 29 passed` and `SIGNOFF PASS qdm_slice_eco: 30 passed`, with every
 own check of both databases passing. Its databases equal runs g3 and u9 byte for byte.
 
-**Release 1.1 is not declared yet.** Run w4 gates each SRAM port's clock by its own
-access, as an ECO on run u9's database under the updated kit (`qdm_slice_power`, from the
-RTL patch in `eco/`, `runs/power_eco.rst`). It brings the workload's power from 124.8 to
-89.4 mW (estimate, goal at most 95 mW). Its sign-off in the working build gave
-`SIGNOFF PASS qdm_slice_power: 31 passed` (`make power-signoff`, with the record check
-against the rows that an earlier run wrote into `runs/signoff.csv`), and every own check
-passed. The release run, one
-`make signoff` from a clean checkout at one commit that builds and signs off all three
-databases, has not been made, so `qdm_slice_eco` of release 1.0 stays the database handed
-over until it passes.
+**Release 1.1 is not declared.** Run w4 gates each SRAM port's clock by its own access,
+as an ECO on run u9's database under the updated kit (`qdm_slice_power`, from the RTL
+patch in `eco/`, `runs/power_eco.rst`). It brings the workload's power from 124.8 to
+89.4 mW (estimate, goal at most 95 mW), and its sign-off in the working build passed
+every check. The release run r2 (`runs/release.rst`), one `make signoff` from a fresh
+clone of commit fe035dc beside the locked files, took 5 h 28 min. It gave
+`SIGNOFF PASS qdm_slice: 30 passed` and `SIGNOFF PASS qdm_slice_eco: 31 passed` with
+databases equal to runs g3 and u9, but `SIGNOFF FAIL qdm_slice_power` on one figure of
+the record check, while every own check of the three databases passed. The power ECO did
+not repeat: it took the macros in an order that followed memory addresses, so r2's
+database differs from w4's, and the count of endpoints under timing exceptions moved
+from 12,400 to 12,360, which the record check compares exactly. Commit c32b97b takes the
+macros in order of name. The changed ECO has not yet been run, signed off and recorded,
+and no release run has been made with it, so `qdm_slice_eco` of release 1.0 stays the
+database handed over.
 
 **`qdm_slice`** (run g3) is the frozen design's signed database. **`qdm_slice_eco`** (run
 u9) is the same design re-closed by ECO on the kit owner's update (27 cells banned, met1 to
@@ -53,7 +58,11 @@ flow of ce1e882, sign-off 1.6d) is the signed frozen database, and run u9 (ECO o
 03bd2f0 on g3) the signed ECO database. Their columns give the full `signoff run` of the
 working build (`build/signoff/qdm_slice/report.json` and
 `build/qdm_slice_eco/signoff/report.json`), recorded with `--record` in `runs/signoff.csv`,
-and the own checks; the release run's record check compares its figures with them.
+and the own checks; the release run's record check compares its figures with them. Run w4's column is
+the power ECO of commit 2587f3b signed off in the working build; the present ECO script
+orders the macros by name and has not yet been run (release run r2, on the earlier
+script, gave the same figures within the record's bounds except the excepted-endpoint
+count).
 
 | Target | Limit | Run f3 | Run g3 (`qdm_slice`) | Run u9 (`qdm_slice_eco`, updated rules) | Run w4 (`qdm_slice_power`, updated rules) |
 |---|---|---|---|---|---|
