@@ -136,9 +136,10 @@ OpenROAD handles as strings, and a handle's string holds its memory address, so 
 took the macros in another order than run w4 (3, 7, 1, 5, 0, 4, 2, 6 against 0, 4, 2,
 6, 3, 7, 1, 5). The same gates, enables and buffers were made under other instance
 numbers, the router took slightly other paths, and round 2 added 6 hold buffers where
-w4 added 7. The record check compares the count of endpoints that the timing
-exceptions cover exactly, and that count moved from 12,400 to 12,360. Every other
-figure stayed within the record's bounds:
+w4 added 7. The count of endpoints that the timing exceptions cover moved from 12,400
+to 12,360 (0.3%), and the record check failed it, although 2% is its bound for the other
+figures; the sign-off help says that the exceptions' coverage is recorded so that a
+widening shows. Every other figure stayed within the record's bounds:
 
 .. list-table:: Sign-off figures of the power ECO database
    :header-rows: 1

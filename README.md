@@ -28,7 +28,8 @@ databases equal to runs g3 and u9, but `SIGNOFF FAIL qdm_slice_power` on one fig
 the record check, while every own check of the three databases passed. The power ECO did
 not repeat: it took the macros in an order that followed memory addresses, so r2's
 database differs from w4's, and the count of endpoints under timing exceptions moved
-from 12,400 to 12,360, which the record check compares exactly. Commit c32b97b takes the
+from 12,400 to 12,360 (0.3%), which the record check failed although 2% is its bound for
+the other figures. Commit c32b97b takes the
 macros in order of name. The changed ECO has not yet been run, signed off and recorded,
 and no release run has been made with it, so `qdm_slice_eco` of release 1.0 stays the
 database handed over.
