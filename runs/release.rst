@@ -180,8 +180,11 @@ widening shows. Every other figure stayed within the record's bounds:
 
 Commit c32b97b takes the macros in order of instance name. That changes the power
 ECO's output, so its database must be built again, signed off with ``--record`` in the
-working build and then released by another ``make signoff`` from a clean checkout. None
-of that has run yet. The first ``make signoff`` arrangement also stopped its summary at
+working build and then released by another ``make signoff`` from a clean checkout. Its
+round 1 was run once in the working build and once in r2's clone, side by side (run w5):
+both took the macros in order 0 to 7, added 49 cells, removed 14, resized 1, routed 101
+nets again, and wrote the same ``power_eco_1.odb`` (MD5 eafef7fc). Round 2, the sign-off
+with ``--record`` and the release run have not run. The first ``make signoff`` arrangement also stopped its summary at
 the first failing step, since make's shell runs with ``-e``; commit de6c982 catches each
 step's status so that the summary names every step that failed.
 

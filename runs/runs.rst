@@ -334,6 +334,16 @@ cell area leaves out taps and the macros.
      - DRC and LVS clean, 0 antenna nets (all three)
      - 653,712; 653,995; 654,799
      - ``release``
+   * - w5
+     - kit-update ECO database (u9), power ECO of c32b97b (macros in order of name)
+     - Round 1 only, in the working build and in r2's clone side by side: 49 added, 14 removed, 1 resized, 101 nets; ``power_eco_1.odb`` equal in both (eafef7fc)
+     - not extracted
+     -
+     -
+     - none reported
+     - not finished
+     -
+     - ``release``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

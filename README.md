@@ -30,7 +30,8 @@ not repeat: it took the macros in an order that followed memory addresses, so r2
 database differs from w4's, and the count of endpoints under timing exceptions moved
 from 12,400 to 12,360 (0.3%), which the record check failed although 2% is its bound for
 the other figures. Commit c32b97b takes the
-macros in order of name. The changed ECO has not yet been run, signed off and recorded,
+macros in order of name, and its round 1 then wrote the same database in two checkouts
+(run w5). The changed ECO has not yet been finished, signed off and recorded,
 and no release run has been made with it, so `qdm_slice_eco` of release 1.0 stays the
 database handed over.
 
