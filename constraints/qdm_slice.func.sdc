@@ -26,7 +26,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
 # Slew limit
-# The SRAM view has no slew limit on its address and mask pins, so this limit holds there.
+# The kit's SRAM Liberty limits addr0, addr1 and wmask0 to a 0.04 ns slew, which no kit cell
+# drives. The flow removes that limit from its run-time copy of the Liberty, and sign-off waives
+# it with that reason, so this 1.5 ns limit holds at those pins.
 set_max_transition 1.5 [current_design]
 
 # Derates
