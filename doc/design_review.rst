@@ -47,13 +47,14 @@ each test is in the README's results table.
      - Bit-exact comparison in decision-directed mode with a carrier offset
        (``test=workload``, ``test=blind256``).
    * - 4
-     - The restore budget counted from the core register and hid about 3 core cycles
-       of crossing from the AHB data phase.
+     - The restore budget counted from the core register and hid the crossing from
+       the AHB data phase, which puts cycle 0 at the 5th or 6th core edge.
      - Minor
      - The interface specification fixes the synchronizer depth and gives both times:
-       7 cycles from the core register, 3 to 5 more from the bus.
-     - ``scripts/measure_loops.sh`` prints both figures and fails above 12 cycles; an
-       assertion in ``qdm_warm_start`` fails any run that exceeds 12.
+       7 cycles from the core register, which a write from the bus reaches at the 5th
+       or 6th core edge after its AHB data phase starts.
+     - ``scripts/measure_loops.sh`` prints the figure from the core register and fails
+       above 12 cycles. An assertion in ``qdm_warm_start`` fails any run that exceeds 12.
    * - 5
      - After a completed write (req = ack = 1), a core reset alone cleared the core's
        copy of the request, so the held write was performed again. A fabric reset

@@ -129,7 +129,8 @@ A sample is offered by holding ``rs_valid`` high for one cycle with ``rs_i`` and
 ``rs_q``. You may offer at most two samples in any 11 cycles on average. A short burst
 of up to two extra samples is absorbed by the input FIFO. A sample offered while the
 FIFO is full, while the core domain is in reset or while a retune is busy is dropped,
-and the first case sets ``STATUS.OVERFLOW``.
+and the first case sets ``STATUS.OVERFLOW``. The bit is set at the second core edge after
+the edge that samples the dropped sample.
 
 After each symbol, ``rs_corr_valid`` pulses for one cycle with the new ``rs_rate`` and
 ``rs_phase``, which then hold until the next pulse. Both are 0 after core reset.
@@ -184,7 +185,7 @@ writes.
      - RW
      - 15:0
      - 150
-     - A lock window hits when its MSE is below this value
+     - Unsigned. A lock window hits when its MSE is below this value
    * - 0x014
      - ``MSE``
      - RO
@@ -214,7 +215,7 @@ writes.
      - RW
      - 23:0
      - 60723
-     - CMA radius ``R2`` (59392 suits 64-QAM)
+     - CMA radius ``R2``, unsigned (59392 suits 64-QAM)
    * - 0x028
      - ``CARRIER_FREQ``
      - RO
@@ -294,14 +295,16 @@ holds in its address phase or while it crosses:
 Register crossing
 ^^^^^^^^^^^^^^^^^
 
-A transfer crosses as a toggle handshake with held data. The fabric half holds the
-address, direction and write data and toggles its request. The core half sees the
-toggle through two synchronizer flops and one more register, performs the access in one
-core cycle, holds the read data and toggles its acknowledge, which returns through two
-synchronizer flops and one more register. The core access happens 3 to 5 core cycles
-after the first data-phase edge, so a ``RETUNE`` write starts its retune (cycle 0 in
-the specification) 3 to 5 core cycles after its AHB data phase starts. Accesses are
-performed in the order the bus issues them, one at a time.
+A transfer crosses as a toggle handshake with held data. At the first fabric edge inside
+the data phase, 20 ns after it starts, the fabric half takes the write data, holds it
+with the address and direction, and toggles its request. The core half sees the toggle
+through two synchronizer flops and one more register, performs the access at the next
+core edge, holds the read data and toggles its acknowledge, which returns through two
+synchronizer flops and one more register. The core access is therefore the 4th core edge
+after that fabric edge, which is the 5th or 6th core edge after the data phase starts.
+Both occur, depending on the phase of the two clocks. A ``RETUNE`` write starts its
+retune (cycle 0 in the specification) at that edge. Accesses are performed in the order
+the bus issues them, one at a time.
 
 Requests that meet
 ------------------
@@ -344,27 +347,36 @@ Resets
    * - ``core_rst_n`` low
      - Reset at once: registers to reset values, default taps, loops 0, blind, not
        tuned, valid vector clear, FIFO and pipeline flushed, outputs 0, samples dropped
-     - Keeps running. A transfer in flight is dropped and answered with ERROR. Every
-       access gets ERROR until the core domain is out of reset
+     - Keeps running. A transfer in flight is dropped and answered with ERROR. One whose
+       core access was done just before the reset may still end with OKAY, a read with
+       its value from before the reset. Every access gets ERROR until the core domain is
+       out of reset
    * - ``core_rst_n`` rises after core edge 0
      - Out of reset after edge 2. A sample sampled at edge 3 is accepted, one at edge 2
        is dropped
-     - An access whose address phase comes less than 4 fabric cycles after the core
-       domain leaves reset gets ERROR, and one from 6 fabric cycles on (10 when the
-       fabric domain was in reset too) is answered normally; in between, either
+     - Fabric edges are counted after core edge 2, whether or not the fabric domain was
+       in reset too. An access whose address phase is at one of the first three gets
+       ERROR, and one from the 6th on is answered normally. Either can happen in
+       between. An address phase at the 4th edge, 3.9 fabric cycles after core edge 2,
+       can already be answered normally
    * - ``ahb_hresetn`` low
      - Keeps running with its registers. A transfer in flight is either performed
        whole or dropped whole
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no transfer accepted
    * - ``ahb_hresetn`` rises after fabric edge 0
      - Unchanged
-     - A transfer whose address phase is at edge 1 is accepted and performed. Its data
-       phase lasts up to 13 fabric cycles while the crossing's reset handshake ends
+     - A transfer whose address phase is at edge 1 is accepted and performed, unless
+       the core domain left reset less than 6 fabric cycles before it (row ``core_rst_n``
+       rises). Its data phase lasts up to 13 fabric cycles while the crossing's reset
+       handshake ends
 
 A reset of one domain alone never replays an earlier transfer and never invents one.
 Each half of the register crossing is cleared asynchronously only by its own domain's
 reset. The other domain's reset reaches it through a synchronizer, assertion included,
 so that running logic in the other domain is never cleared in the middle of an access.
+The fabric's synchronizer of the core's reset flag is cleared by neither reset, because
+the core domain holds that flag until it has crossed and returned, also while the fabric
+domain is in reset.
 
 Test mode
 ---------

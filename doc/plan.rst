@@ -79,7 +79,8 @@ All values are two's complement integers unless stated otherwise. A complex valu
 - ``clamp(a, lo, hi)`` limits ``a`` to ``[lo, hi]``.
 
 Every intermediate result is computed with enough bits to be exact before the stated
-rounding, shift or saturation.
+rounding, shift or saturation. The lines of a listing are evaluated in order, so
+``theta[n+1]`` uses the new ``freq``, and ``rate`` and ``tphase`` use the new ``tint``.
 
 Symbols and samples
 -------------------
@@ -93,14 +94,17 @@ timing is right. Samples with a negative index are 0.
 Accepted samples enter a four-sample FIFO. A symbol starts when the FIFO holds two
 samples, at least 11 cycles after the previous symbol started, and no retune is busy.
 At its start the two samples move into the delay line, which holds ``x[2n+1]`` down to
-``x[2n-18]`` (20 samples). A sample that arrives while the FIFO is full is dropped, and
-the sticky ``OVERFLOW`` status bit is set. The FIFO absorbs a timing step of up to two
-samples at the maximum rate, for example a quarter-symbol phase jump after a restore at
-the Annex A rate (11.5 cycles per symbol). Symbols never start closer than 11 cycles, so
-every loop below is defined per symbol, independent of ``NUM_CMAC``.
+``x[2n-18]`` (20 samples). A sample that meets a full FIFO is dropped, even when a symbol
+leaves the FIFO at that edge, and the sticky ``OVERFLOW`` status bit is set. The FIFO
+absorbs a timing step of up to two samples at the maximum rate, for example a
+quarter-symbol phase jump after a restore at the Annex A rate (11.5 cycles per symbol).
+Symbols never start closer than 11 cycles, so every loop below is defined per symbol,
+independent of ``NUM_CMAC``.
 
 Each symbol produces, in order, one decision on the FEC port and one correction word on
-the resampler port.
+the resampler port. When nothing holds the symbol back, its decision comes at the 17th
+and its correction word at the 20th core edge after the edge that samples its second
+sample.
 
 Frozen symbols
 ^^^^^^^^^^^^^^
@@ -313,9 +317,10 @@ A channel change restarts the window with its flush, and only the symbols that s
 after it are counted. The first window of the new channel therefore closes on the 264th
 symbol after the change (8 frozen, 256 counted), wherever the old window stood. A
 fallback that is still pending at the flush is dropped with it. When the closing symbol
-of the old window is still in the pipeline at cycle 1 of the change, that window either
-closes, which updates ``MSE.LAST`` and may set ``FALLBACK``, or is dropped with its
-symbol. In either case its outcome never reaches the new channel, whose taps, loops and
+of the old window is still in the pipeline at cycle 1 of the change, that window closes
+when ``MSE.LAST`` is updated by edge 1 of the change and is dropped with its symbol
+otherwise. A missed restore check sets ``FALLBACK`` only when its window closed before
+edge 1. In either case its outcome never reaches the new channel, whose taps, loops and
 lock state are those of the restore or of blind acquisition.
 
 Warm start
@@ -386,9 +391,11 @@ done, so ``BUSY`` reads 0. ``REFUSED`` reads 0, and writing 1 to it has no effec
 
 A channel change at cycle 1 freezes adaptation and flushes the datapath: the FIFO, the
 delay line, the decision history, the symbols in flight and the pending updates are
-cleared, and the lock detector restarts. Samples that arrive while the retune is busy
-are dropped. The equalizer runs on the new state from cycle 7, and samples are accepted
-again from cycle 8.
+cleared, and the lock detector restarts. A decision or correction word that its unit
+sent at edge 1 still appears at edge 2, so a symbol in flight may give its decision
+without its correction word. Samples that arrive while the retune is busy are dropped.
+The equalizer runs on the new state from cycle 7, and samples are accepted again from
+cycle 8.
 
 .. list-table:: Channel change, cycle by cycle
    :header-rows: 1
@@ -420,8 +427,10 @@ again from cycle 8.
 
 The read data of a macro is valid only after the falling edge of its clock, so it is
 captured at the next rising edge by registers placed beside the macro. The restore
-takes 7 cycles from the core command register, within the limit of 12, and about 10
-from the AHB data phase of the write (section Register crossing).
+takes 7 cycles from the core command register, within the limit of 12. Cycle 0 is the
+5th or 6th core edge after the AHB data phase of the write starts (the interface
+specification, section Register crossing), so the equalizer runs on the restored state
+from the 12th or 13th.
 
 The save writes the taps and the loop record that stand at cycle 1, with the current
 ``MSE.LAST``, to the entry of the index being left. A save happens only when the slice
@@ -486,9 +495,12 @@ Hold
 ``CTRL.HOLD`` freezes adaptation, both loops and the lock detector for every symbol
 that starts while it is set. Set it before the channelizer switches to the new channel,
 so that the state saved for the old channel is not adapted by the new channel's samples.
-The next channel change clears it. To keep the decisions predictable, you should stop
-the samples and let the pipeline drain for 32 cycles before you set ``HOLD`` or write
-``RETUNE``; the bench does so.
+The next channel change clears it. To keep the decisions predictable, stop the samples
+and let the pipeline drain for 32 cycles before you set ``HOLD`` or write ``RETUNE``.
+The 32 cycles run from the edge that samples the last sample to the start of the AHB
+data phase of the write. The last decision has then left when the write reaches the
+core, and the last correction word has left or is sent at edge 1 of the change at the
+latest, which still delivers it. The bench does so.
 
 Reset
 -----

@@ -496,9 +496,11 @@ Not tested
 - The proof covers ``qdm_state_store`` with models of the clock gate and the macro. It
   has no latch timing, no X and no read data, and it does not check the stage and
   capture gates or the reset synchronizer in ``qdm_slice``.
-- The gating bench takes cycle 0 of a channel change from the first selected edge, 3 to
-  5 core cycles after the write's data phase, so a whole window moved by one cycle within
-  that range would pass. It reaches retunes from the bus only, so a retune in the first
+- The gating bench takes cycle 0 of a channel change from the first selected edge and
+  accepts it 3 to 5 core cycles after the first data-phase edge of the write, the fabric
+  edge that takes the write data. The RTL places it at the 4th core edge after that edge,
+  the 5th or 6th after the data phase starts, so a whole window moved by one cycle either
+  way would pass. It reaches retunes from the bus only, so a retune in the first
   cycle after busy ends and a refused retune are not tested there (the proof covers every
   input sequence of the state store, but not the controller that makes them), and it uses a signal source
   of its own, since Icarus does not compile the locked channel package.
