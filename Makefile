@@ -44,5 +44,5 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl
 
 include eco/eco.mk
-include eco/power.mk
+include eco/fix.mk
 include eco/gating.mk

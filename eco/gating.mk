@@ -1,9 +1,10 @@
 # State store clock gating bench
 
 GATING_BUILD ?= build
-# The patched copy is the power ECO's, wherever GATING_BUILD points
-GATING_COPY = $(POWER_BUILD)
+# The gating patch applies on top of the RTL fix, as release 1.1 will take it
 GATING_PATCH := eco/state_store_gating.patch
+GATING_PATCHES := --patch eco/rtl_fix.patch --patch $(GATING_PATCH)
+GATING_COPY := $(GATING_BUILD)/gating_copy
 GATING_OUT := $(GATING_BUILD)/gating_bench
 GATING_FAULTS := tests/cases/gating
 
@@ -13,7 +14,9 @@ $(GATING_TARGETS): .SHELLFLAGS := -o pipefail -ec
 .PHONY: $(GATING_TARGETS)
 
 # Bench on the patched copy
-gating-bench: $(POWER_DESIGN)
+$(GATING_COPY)/design.json: eco/patch_rtl.py eco/rtl_fix.patch $(GATING_PATCH) design.json $(RTL_FILES)
+	python3 eco/patch_rtl.py $(GATING_PATCHES) --out $(GATING_COPY)
+gating-bench: $(GATING_COPY)/design.json
 	scripts/gating_bench.sh $(GATING_COPY)/source/rtl --out $(GATING_OUT)
 
 # The bench fails on each planted fault and names the miss
@@ -25,7 +28,7 @@ gating-bench-faults:
 	  copy=$(GATING_OUT)/faults/$$name; \
 	  echo "gating-bench-faults: $$name"; \
 	  rm -rf $$copy; \
-	  python3 eco/patch_rtl.py --patch $(GATING_PATCH) --out $$copy > $$copy.log 2>&1 \
+	  python3 eco/patch_rtl.py $(GATING_PATCHES) --out $$copy > $$copy.log 2>&1 \
 	    || { cat $$copy.log; echo "gating-bench-faults: no patched copy for $$name"; exit 1; }; \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $$copy/source -i $(CURDIR)/$(GATING_FAULTS)/$$name.patch >> $$copy.log 2>&1 \
 	    || { cat $$copy.log; echo "gating-bench-faults: $$name.patch does not apply"; exit 1; }; \
@@ -47,7 +50,7 @@ $(GATING_PROOF_TARGETS): .SHELLFLAGS := -o pipefail -ec
 gating-proof:
 	@mkdir -p $(GATING_PROOF)
 	@echo "gating-proof: patching a copy of the RTL in $(GATING_PROOF)/copy"
-	@python3 eco/patch_rtl.py --patch $(GATING_PATCH) --out $(GATING_PROOF)/copy > $(GATING_PROOF)/copy.log 2>&1 \
+	@python3 eco/patch_rtl.py $(GATING_PATCHES) --out $(GATING_PROOF)/copy > $(GATING_PROOF)/copy.log 2>&1 \
 	  || { cat $(GATING_PROOF)/copy.log; echo "gating-proof: no patched copy"; exit 1; }
 	tb/formal/gating_proof.sh $(GATING_PROOF)/copy/source/rtl --out $(GATING_PROOF)/proof
 
@@ -61,7 +64,7 @@ gating-proof-faults:
 	  echo "gating-proof-faults: $$name"; \
 	  rm -rf $$copy; \
 	  mkdir -p $$copy; \
-	  python3 eco/patch_rtl.py --patch $(GATING_PATCH) --out $$copy > $$copy/copy.log 2>&1 \
+	  python3 eco/patch_rtl.py $(GATING_PATCHES) --out $$copy > $$copy/copy.log 2>&1 \
 	    || { cat $$copy/copy.log; echo "gating-proof-faults: no patched copy for $$name"; exit 1; }; \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $$copy/source -i $(CURDIR)/$(GATING_FAULTS)/$$name.patch >> $$copy/copy.log 2>&1 \
 	    || { cat $$copy/copy.log; echo "gating-proof-faults: $$name.patch does not apply"; exit 1; }; \

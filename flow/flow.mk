@@ -191,36 +191,15 @@ own-faults: $(FLOW_RESULTS)/6_final.odb
 	grep 'scan_shift: FAIL, 1 chains' $(FLOW_FAULTS)/scan_shift.log
 	@echo "own-faults: every own check fails on its planted fault"
 
-# Sign-off: the frozen database's, the kit-update ECO's (eco/eco.mk) and the power ECO's (eco/power.mk), each
-# running the command in full and then its own checks whatever the others gave. One sign-off runs at a time beside
-# the ECO builds, since a sign-off of this block holds up to 20 GB: three side by side ran out of memory.
-# The ECOs' OpenROAD sessions use 8 threads, and each sign-off command 4 jobs unless SIGNOFF_FLAGS gives -j.
-# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the main figures.
+# Sign-off of the database handed over, the RTL fix ECO's (eco/fix.mk): the command in full, then its own checks
+# whatever the command gave. The frozen database and the kit-update ECO are built on the way. Their own sign-offs
+# of release 1.0 stay as make main-signoff and make eco-signoff. A sign-off of this block holds up to 20 GB, so
+# no two run side by side. Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the
+# main figures.
 OWN_CHECKS := xcheck loops check-floorplan hold-share banned-cells scan-shift own-faults
 SIGNOFF_FLAGS ?=
-SIGNOFF_STATUS = $(FLOW_BUILD)/signoff_status
-# Three steps, each a sign-off and its own checks, one after another. The ECO builds take make's
-# other two slots from the start: the kit-update ECO and then the power ECO run beside the frozen
-# database's sign-off and the kit-update ECO's, so that the power ECO's sign-off can start as soon
-# as the kit-update ECO's ends. Each step writes its exit status; the last recipe judges them all.
-# The shell stops at the first failing command (-e), so each failure is caught where it happens.
 signoff: $(FLOW_RESULTS)/6_final.odb
-	rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -k -j 3 signoff-main-step signoff-power-step || true; \
-	status=0; \
-	for step in main eco power; do \
-	  if [ "$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null)" = 0 ]; then echo "signoff: $$step passed"; \
-	  else echo "signoff: $$step FAILED or did not run"; status=1; fi; \
-	done; \
-	exit $$status
-
-.PHONY: signoff-main-step signoff-eco-step signoff-power-step
-signoff-main-step: $(FLOW_RESULTS)/6_final.odb
-	status=0; $(MAKE) --no-print-directory main-signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/main
-signoff-eco-step: eco | signoff-main-step
-	status=0; $(MAKE) --no-print-directory ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" eco-signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/eco
-signoff-power-step: power-eco | signoff-eco-step
-	status=0; $(MAKE) --no-print-directory POWER_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" power-signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/power
+	$(MAKE) --no-print-directory FIX_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" fix-signoff
 
 .PHONY: main-signoff
 main-signoff: $(FLOW_RESULTS)/6_final.odb

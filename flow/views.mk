@@ -19,6 +19,12 @@ POWER_ODB ?= $(POWER_RESULTS)/power_eco.odb
 POWER_GDS ?= $(POWER_RESULTS)/power_eco.gds
 POWER_NETLIST ?= $(POWER_RESULTS)/power_eco.v
 
+# The RTL fix ECO database, the one handed over, under the same rules
+FIX_RESULTS ?= $(FLOW_BUILD)/qdm_slice_fix
+FIX_ODB ?= $(FIX_RESULTS)/fix_eco.odb
+FIX_GDS ?= $(FIX_RESULTS)/fix_eco.gds
+FIX_NETLIST ?= $(FIX_RESULTS)/fix_eco.v
+
 VIEWS_KIT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 VIEWS_DIR := $(FLOW_BUILD)/views
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
@@ -29,7 +35,7 @@ RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
 VIEWS_SCRIPT := scripts/write_views.tcl
 
-.PHONY: pin-orders views views-main views-eco views-power clock-insertion views-timing views-timing-main
+.PHONY: pin-orders views views-main views-eco views-power views-fix clock-insertion views-timing views-timing-main
 
 # Pin orders of the west and east edges, written into doc/
 pin-orders:
@@ -93,13 +99,15 @@ endef
 $(eval $(call view_set,qdm_slice,$(HANDOFF_ODB),$(HANDOFF_GDS),$(HANDOFF_NETLIST),the signed database comes from make finish,$(VIEWS_KIT_RULES)))
 $(eval $(call view_set,qdm_slice_eco,$(ECO_ODB),$(ECO_GDS),$(ECO_NETLIST),the kit-update ECO has not written it (set ECO_ODB ECO_GDS ECO_NETLIST to its files),$(ECO_RULES)))
 $(eval $(call view_set,qdm_slice_power,$(POWER_ODB),$(POWER_GDS),$(POWER_NETLIST),the power ECO has not written it (make power-eco),$(ECO_RULES)))
-VIEW_SETS := qdm_slice qdm_slice_eco qdm_slice_power
+$(eval $(call view_set,qdm_slice_fix,$(FIX_ODB),$(FIX_GDS),$(FIX_NETLIST),the RTL fix ECO has not written it (make fix-eco),$(ECO_RULES)))
+VIEW_SETS := qdm_slice qdm_slice_eco qdm_slice_fix
 
 # The main set is built first; each ECO's set then stops with a message while its database is missing
-views: views-main views-eco views-power
+views: views-main views-eco views-fix
 views-main: $(qdm_slice_VIEWS)
 views-eco: $(qdm_slice_eco_INPUTS) $(qdm_slice_eco_VIEWS)
 views-power: $(qdm_slice_power_INPUTS) $(qdm_slice_power_VIEWS)
+views-fix: $(qdm_slice_fix_INPUTS) $(qdm_slice_fix_VIEWS)
 
 # Clock insertion delay of each database at each corner, on its own views' parasitics
 clock-insertion: $(foreach set,$(VIEW_SETS),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(set)/insertion_$(corner).txt))
@@ -113,6 +121,7 @@ endef
 $(eval $(call clock_insertion_rule,qdm_slice,$(HANDOFF_ODB)))
 $(eval $(call clock_insertion_rule,qdm_slice_eco,$(ECO_ODB)))
 $(eval $(call clock_insertion_rule,qdm_slice_power,$(POWER_ODB)))
+$(eval $(call clock_insertion_rule,qdm_slice_fix,$(FIX_ODB)))
 
 # Worst setup and hold of each view set, read from the views alone, one corner a session
 views-timing: $(foreach set,$(VIEW_SETS),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(set)/views_timing_$(corner).txt))

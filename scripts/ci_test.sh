@@ -49,13 +49,20 @@ make kit-update
 step "kit update stops on planted bad inputs"
 make kit-update-faults
 
-# Patched RTL of the power ECO, whose configuration takes the kit update's extraction rules: the testbench, the
-# loop latencies and the gating bench, which must fail on its planted faults
-step "patched RTL of the power ECO"
-make power-rtl
-signoff run signoff/qdm_slice_power.toml --only lock,design,bench --out build/ci/power_function | tee build/ci/power_function.log
-tail -n 1 build/ci/power_function.log | grep -q '^SIGNOFF PARTIAL' || { echo "test: function checks of the patched RTL failed"; exit 1; }
-make power-loops
+# Patched RTL of the fix ECO, whose configuration takes the kit update's extraction rules: the testbench, the
+# four-state check, the loop latencies, and the tests of the two mended defects, which must fail on the frozen RTL
+step "patched RTL of the fix ECO"
+make fix-rtl
+signoff run signoff/qdm_slice_fix.toml --only lock,design,bench --out build/ci/fix_function | tee build/ci/fix_function.log
+tail -n 1 build/ci/fix_function.log | grep -q '^SIGNOFF PARTIAL' || { echo "test: function checks of the patched RTL failed"; exit 1; }
+make fix-xcheck
+make fix-loops
+make fix-tests
+make fix-tests-faults
+
+# Gating patch of release 1.1 on top of the RTL fix: the gating bench and proof, which must fail on their planted
+# faults
+step "gating patch on the fixed RTL"
 make gating-bench
 make gating-bench-faults
 make gating-proof
