@@ -417,6 +417,55 @@ ports, for the reasons below, so no test can kill them.
        it has seen the flag fall through two synchronizer flops, by which time the
        acknowledge has long been low. No completion or request is invented.
 
+Mended defects
+--------------
+
+Two defects of the release 1.0 RTL are mended by ``eco/rtl_fix.patch``. A ``STEPS``
+write whose access landed inside a tap update gave some taps the old shift, others the
+new one and one group the old rounding constant with the new shift (specification,
+section Tap update). A fabric release after a core reset answered the transfers at
+fabric edges 1 to 5 with ERROR (interface specification, section Resets). The locked
+testbench is that of release 1.0, so each defect has a bench of its own, run with Icarus
+by ``scripts/fix_tests.sh``: ``make fix-tests`` on the patched copy, and
+``make fix-tests-faults``, which requires both benches to fail on the frozen RTL by their
+own comparisons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 20 15 15
+
+   * - Bench
+     - Stimulus
+     - Check
+     - Frozen RTL
+     - Patched RTL
+   * - ``tb/qdm_step_write_tb.sv``
+     - Twenty slices on one stimulus: 40 symbols of a 256-QAM channel after a blind
+       retune with both shifts at 10, then single symbols about 40 cycles apart. On the
+       fourth, ``STEPS`` becomes 0x0505 (blind) or 0x050A (decision-directed) with its
+       access landing 10 to 17 core edges after the symbol's first sample, and at +4 and
+       +24 in the two references
+     - Every later decision, correction word and register read equals one reference
+     - FAIL: blind +13 to +15 and decision-directed +11 to +16 equal neither
+     - PASS: +10 equals the early reference, +11 to +17 the late one
+   * - ``tb/qdm_reset_order_tb.sv``
+     - Both resets low, then the core released and the fabric 0 to 80 fabric cycles
+       after the core domain leaves reset, with a read and a write of ``LOCK_THRESH`` at
+       edge 1 and reads at edges 2 to 6. A core reset alone and a fabric reset alone
+     - From 6 cycles on, every transfer OKAY with the right data within 13 fabric
+       cycles, and a legal response below that
+     - FAIL: ERROR at edges 1 to 5 for every delay from 6 to 80 cycles
+     - PASS: ERROR up to 3 cycles, OKAY from 4
+
+On the patched RTL, ``signoff run signoff/qdm_slice_fix.toml --only
+design,bench,coverage,mutants`` (report ``build/fix_rtl_work/function/report.json``)
+passed every run of the locked testbench with 11 cycles per symbol. It reached 100% of
+lines and 99.85% of branches (676 of 677), and caught 29 of 30 mutants (96.7%) and 18 of
+20 in control logic (90%). The survivors of the default draw are the three of release
+1.0, numbered 35, 91 and 100 on this RTL. The four-state reset check and the loop
+latencies (restore 7, carrier loop 11 cycles) pass on the patched copy too
+(``make fix-xcheck``, ``make fix-loops``).
+
 State store clocks
 ------------------
 
@@ -490,6 +539,16 @@ of all eight macros).
 Not tested
 ----------
 
+- The step-write bench compares the slices with each other, not with the model, so an
+  update rounded wrongly in the same way in every slice would pass. It tries one pair of
+  ``STEPS`` values a mode, and in decision-directed mode only the LMS field changes. It
+  plans and checks the landing cycle through ``cfg_step_cma`` and ``cfg_step_lms``
+  inside ``qdm_slice``, and it drives its own 256-QAM channel, since Icarus does not
+  compile the locked channel package.
+- The reset-order bench uses one phase between the two clocks, releases the core first
+  in every case and accesses ``LOCK_THRESH`` and ``ID`` only. Below a delay of 10 fabric
+  cycles it checks only that each response is legal. The fabric-first order and
+  transfers in flight at a reset are left to the locked testbench.
 - A core reset pulse shorter than a core period in test mode, after a selected edge of
   port 0, leaves that port without its closing edge. The proof shows the sequence at the
   state store's pins. The RTL patch was not changed for it, and no bench case drives it.

@@ -93,7 +93,7 @@ fix-tests-faults:
 	  cat $(FIX_BUILD)/fix_tests_frozen.log; echo "fix-tests-faults: the tests passed the frozen RTL"; exit 1; fi
 	grep '^fix_tests: step_write: FAIL: blind, STEPS 0x0505 landing at +14 equals neither reference' $(FIX_BUILD)/fix_tests_frozen.log
 	grep -q '^fix_tests: step_write FAIL (see' $(FIX_BUILD)/fix_tests_frozen.log
-	grep '^fix_tests: reset_order: FAIL: delay 10, read at edge 1: ERROR' $(FIX_BUILD)/fix_tests_frozen.log
+	grep '^fix_tests: reset_order: FAIL: delay 6, read at edge 1: ERROR' $(FIX_BUILD)/fix_tests_frozen.log
 	grep -q '^fix_tests: reset_order FAIL (see' $(FIX_BUILD)/fix_tests_frozen.log
 	@echo "fix-tests-faults: both tests fail on the frozen RTL by their own comparisons"
 

@@ -7,10 +7,9 @@ module qdm_reset_order_tb;
   localparam logic [11:0] REG_LOCK_THRESH = 12'h010;
   localparam logic [31:0] LOCK_THRESH_RESET = 32'd150;
 
-  // Below this delay the first transfer comes less than 10 fabric cycles after the core domain
-  // leaves reset, where the two rows of the resets table disagree. It is then checked only for
-  // a legal response.
-  localparam int STRICT_DELAY = 10;
+  // Below this delay the first transfer comes less than 6 fabric cycles after the core domain
+  // leaves reset, where ERROR is allowed. It is then checked only for a legal response.
+  localparam int STRICT_DELAY = 6;
   localparam int LAST_DELAY = 80;
   localparam int FIRST_DATA_PHASE_LIMIT = 13;
 
