@@ -134,3 +134,13 @@ $(HANDOFF_DIR)/$(1)/views_timing_%.txt: $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(
 	  VIEWS_CORNER=$$* VIEWS_REPORT=$$@ sta -no_init -no_splash -threads 1 -exit scripts/views_timing.tcl 2>&1 | tee $(HANDOFF_DIR)/$(1)/views_timing_$$*.log
 endef
 $(foreach set,$(VIEW_SETS),$(eval $(call views_timing_rule,$(set))))
+
+# Slew at the SRAM address and mask pins of the handed-over views, against the kit's own SRAM view
+.PHONY: sram-pin-slew
+sram-pin-slew: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/qdm_slice_fix/sram_pin_slew_$(corner).txt)
+$(HANDOFF_DIR)/qdm_slice_fix/sram_pin_slew_%.txt: $(VIEWS_DIR)/qdm_slice_fix/qdm_slice_fix.v $(VIEWS_DIR)/qdm_slice_fix/qdm_slice_fix_%.spef \
+  $(VIEWS_DIR)/qdm_slice_fix/qdm_slice_fix.func.sdc scripts/sram_pin_slew.tcl
+	@mkdir -p $(@D)
+	VIEWS_NETLIST=$(VIEWS_DIR)/qdm_slice_fix/qdm_slice_fix.v VIEWS_SPEF=$(VIEWS_DIR)/qdm_slice_fix/qdm_slice_fix_$*.spef \
+	  VIEWS_SDC=$(VIEWS_DIR)/qdm_slice_fix/qdm_slice_fix.func.sdc VIEWS_CORNER=$* VIEWS_REPORT=$@ \
+	  sta -no_init -no_splash -threads 1 -exit scripts/sram_pin_slew.tcl 2>&1 | tee $(@:.txt=.log)
