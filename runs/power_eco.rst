@@ -256,10 +256,21 @@ Not run or not checked
   estimates after placement (setup -0.977 ns at ss in w4's round 1) say nothing; the
   rounds are judged on their extraction.
 - The gating bench infers cycle 0 of a channel change from the first selected edge
-  within 3 to 5 core cycles of the write's data phase; it drives the bus only, so a retune
+  within 3 to 5 core cycles of the fabric edge that takes the write data; it drives the
+  bus only, so a retune
   exactly at the end of busy and a refused retune are not reached; its signal source is
   its own, since Icarus does not compile the locked channel package.
 - Of the 148 nets that the router took up with their pins unchanged, one (``net16870``)
   lies 28.9 um from any other changed wire; why the router moved it was not found. The
   comparison reads wire geometry only, not the nets' timing or antenna effect (sign-off
   judges those on the whole database).
+
+Set aside
+---------
+
+The ECO of commit c32b97b was not finished. The RTL fix (``runs/rtl_fix.rst``, run x1)
+changed the database handed over, so the power ECO must be made again on run x1's
+database, with the gating patch applied on top of the RTL fix. Its layout scripts
+(``eco/power.mk``, ``eco/power_eco.tcl``) stay in the tree outside the build and CI, and
+run at commit 25d436a on run u9's database. The gating bench and proof still run in CI,
+on a copy of the RTL with both patches.

@@ -82,7 +82,7 @@ of release 1.1 applies on top of it without offset (``make gating-bench`` and
 netlist it has the same 5,772 flops. 33 change: the 31 step registers keep their
 ``dfrtp_1`` and become ``$_DFFE_PN0P_`` (load enable), and the two flops of the
 synchronizer become ``dfxtp_1`` without reset. ABC maps the rest slightly differently
-(69,522 cells against 69,607), which the ECO does not follow.
+(69,514 cells against 69,599 in sign-off's count), which the ECO does not follow.
 
 ECO method
 ----------
@@ -110,3 +110,96 @@ setup repair by sizing, hold repair at ss, tt and ff with scan free, legalizatio
 and resized cells around the locked unchanged ones, the detailed route of every net whose
 pins changed or moved, fill and supply connection. Round 2 repairs round 1's database on
 its own extraction and writes ``fix_eco.odb``, its DEF, netlist and GDS.
+
+Run x1
+------
+
+Run x1 was made in the working build from an empty ``build/``: ``make finish`` and ``make
+eco`` started at commit bf5a6d4, and ``make -j 3 signoff SIGNOFF_FLAGS="--record -j 8"``
+followed at commit 6094548 (no flow or ECO input changed in between). The main flow gave ``6_final.odb`` and ``.v`` equal
+to run g3's (md5 88f5087a, e4346250), and the kit-update ECO gave ``kit_eco_1.odb``,
+``kit_eco.odb`` and ``kit_eco.v`` equal to run u9's (3b982661, ea4fad6e, 4a1ab31f), so
+the fix ECO started from the database of release 1.0.
+
+Round 1 made the edits and counted 63 cells added and 33 removed, of which 31 are the
+step registers under their new names, with 3 resized, 1 moved and 135 nets routed again.
+The session timed the new select net on the Liberty's wire load, so only one driver was
+upsized. On round 1's extraction that net, from the ``phase[7]`` register to 30
+multiplexers and its 3 old loads over about 1 mm, missed slew at 35 pins at ss and tt and
+capacitance at its driver, and setup at ss fell to -0.020 ns on one endpoint. Round 2 put
+a ``buf_12`` on the net at its driver and a ``buf_4`` on another slow net (2 cells added,
+7 resized, 1 moved, 22 nets routed again). ``make fix-eco`` then gives, against run u9's
+sign-off extraction (``build/qdm_slice_fix/timing.txt``):
+
+.. code-block:: text
+
+   mode   corner         figure                       u9         x1     change
+   func   ss_100C_1v60   setup_wns_ns                  0.030      0.057   +0.027
+   func   ss_100C_1v60   hold_wns_ns                   0.145      0.144   -0.001
+   func   tt_025C_1v80   hold_wns_ns                   0.073      0.073   +0.000
+   func   ff_n40C_1v95   hold_wns_ns                   0.054      0.053   -0.001
+   shift  ss_100C_1v60   hold_wns_ns                   0.313      0.313   +0.000
+   (no slew, capacitance or fanout miss in either mode at any corner)
+
+Sign-off of run x1 (``build/qdm_slice_fix/signoff/report.json``, signoff 1.6d, with
+``--record``, which renewed the ``qdm_slice_fix`` rows of ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 527 s
+   PASS  equiv        6 of 6 items passed, 825 s
+   PASS  rtl          7 of 7 items passed, 1446 s
+   PASS  drc          3 of 3 items passed, 2545 s
+   SIGNOFF PASS qdm_slice_fix: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run u9
+     - Run x1
+   * - Setup at ss
+     - +0.030 ns
+     - +0.057 ns
+   * - Hold at ss, tt and ff
+     - +0.145, +0.073, +0.054 ns
+     - +0.144, +0.073, +0.053 ns
+   * - Port skew at ss, clock-pin slew at tt
+     - 0.382 ns, 133.5 ps
+     - 0.383 ns, 133.5 ps
+   * - Total power (estimate)
+     - 124.8 mW
+     - 124.8 mW
+   * - IR drop (estimate)
+     - 0.43%
+     - 0.43%
+   * - Cells added, removed, resized, moved; nets routed again (sign-off's count against u9)
+     -
+     - 65, 33, 9, 2; 231
+   * - u9's standard cells in place (``make fix-check``)
+     -
+     - 141,880 of 141,915 (99.98%)
+   * - Hold buffers (``make fix-hold-share``)
+     - 648, 1.12%
+     - 648, 1.12%
+
+Sign-off counts 231 nets routed again against the 157 that the two rounds routed, the
+rest being neighbours that the router moved; they were not compared net by net. Every
+own check of the fix ECO passed: ``fix-check``, ``fix-check-faults``, ``fix-hold-share``,
+``fix-banned-cells``, ``fix-scan-shift``, ``fix-loops``, ``fix-xcheck``, ``fix-tests``,
+``fix-tests-faults`` and ``own-faults``. The views of the database
+(``make views-fix``) give the same slack at every corner, its clock insertion equals run
+u9's within 1 ps, and its pin orders equal run g3's (``make pin-orders`` rewrote only the
+run name and checksum in their headers).
+
+Not run or not checked
+----------------------
+
+- No release run was made of run x1. Its figures are the working build's.
+- The ECO session times the nets it changes on the Liberty's wire load, so its own
+  estimate after placement (setup -0.982 ns at ss in round 1) says nothing; round 1's
+  extraction showed the select net's real slew, and round 2 mended it.
+- Before the layout run, a trial of round 1 on the main flow's routed database before its
+  repair stage (``5_route.odb``, with that database's extraction) ran through its edits,
+  repair, legalization and route, and was stopped by its time-out of one hour in its
+  antenna rounds. It was a check of the script, not a layout, and is not kept.

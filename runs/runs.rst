@@ -344,6 +344,16 @@ cell area leaves out taps and the macros.
      - not finished
      -
      - ``release``
+   * - x1
+     - u9's database, RTL fix ECO of 4137d2d (``eco/rtl_fix.patch``), run at 6094548 from an empty build (g3 and u9 rebuilt equal)
+     - Round 1: 30 multiplexers, 2 flops without reset, 31 registers renamed, 135 nets; round 2: 2 buffers on round 1's extraction, 7 resized, 22 nets; sign-off with ``--record`` in the working build, SIGNOFF PASS, every own check passed
+     - +0.057 (updated rules, sign-off)
+     - 0
+     - +0.053 ff, +0.073 tt, +0.144 ss (sign-off, functional mode)
+     - none reported
+     - 0 router violations, DRC and LVS clean, 0 antenna nets, 124.8 mW (estimate)
+     - 654,409
+     - ``rtl_fix``
 
 The model run that set the register defaults and the first synthesis are recorded in
 ``model_defaults`` and ``synthesis_sizing``.

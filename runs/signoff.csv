@@ -28,6 +28,21 @@ qdm_slice_eco,setup_slack_ns,0.029647
 qdm_slice_eco,synth_cells,69599
 qdm_slice_eco,timed_endpoints,35793
 qdm_slice_eco,wire_length_um,4.3286e+06
+qdm_slice_fix,bench_cycles_per_symbol,11
+qdm_slice_fix,cell_area_um2,654409
+qdm_slice_fix,core_area_um2,6.19323e+06
+qdm_slice_fix,die_area_um2,6.4101e+06
+qdm_slice_fix,excepted_endpoints,12286
+qdm_slice_fix,exceptions,16
+qdm_slice_fix,handed_over_cells_displaced_pct,0.0246627
+qdm_slice_fix,hold_slack_ns,0.053371
+qdm_slice_fix,max_delays_ns,12.5
+qdm_slice_fix,period_ns,12.5
+qdm_slice_fix,power_mw,124.81
+qdm_slice_fix,setup_slack_ns,0.056591
+qdm_slice_fix,synth_cells,69514
+qdm_slice_fix,timed_endpoints,35789
+qdm_slice_fix,wire_length_um,4.33104e+06
 qdm_slice_power,bench_cycles_per_symbol,11
 qdm_slice_power,cell_area_um2,654871
 qdm_slice_power,core_area_um2,6.19323e+06
