@@ -7,10 +7,10 @@ the polyphase resampler at its west edge, hands decisions to the FEC decoder at 
 edge, and is configured over AHB-Lite at its south edge. This guide tells you how to place
 it, connect it and close timing to it. Every figure below names the run that made it. Run
 g3 is the signed layout of the frozen design, and run u9 is its re-closure by ECO on the
-kit update (section Kit update). Release 1.0 hands over the ECO database,
-``qdm_slice_eco``. Run w4 is the power ECO on it, ``qdm_slice_power``, which gates the
-SRAM clocks (section Power ECO) and is the database that release 1.1 is to hand over.
-Pins, outline and supplies are run g3's in all three.
+kit update (section Kit update), the database of release 1.0 (``qdm_slice_eco``). Run x1
+puts the RTL fix into run u9's database by ECO (section RTL fix ECO). Its database,
+``qdm_slice_fix``, is the one handed over. Pins, outline and supplies are run g3's in all
+three.
 
 Outline and placement
 ---------------------
@@ -113,29 +113,29 @@ register means equal sign-off's clock arrival figures of the same run to the pic
      - 1.728, 1.871, 2.037
      - 0.613, 0.655, 0.701
 
-.. list-table:: Insertion delay in ns, run w4 (``qdm_slice_power``)
+.. list-table:: Insertion delay in ns, run x1 (``qdm_slice_fix``, handed over)
    :header-rows: 1
 
    * - Corner
-     - ``core_clk``, 5,667 registers: earliest, mean, latest
+     - ``core_clk``, 5,666 registers: earliest, mean, latest
      - ``core_clk``, 16 SRAM clock pins: earliest, mean, latest
      - ``ahb_hclk``, 106 registers: earliest, mean, latest
    * - ss_100C_1v60
-     - 4.392, 5.114, 6.221
-     - 4.809, 5.223, 5.689
+     - 4.393, 5.110, 6.233
+     - 4.719, 5.127, 5.595
      - 1.661, 1.780, 1.911
    * - tt_025C_1v80
-     - 2.418, 2.842, 3.410
-     - 2.675, 2.901, 3.157
-     - 0.914, 0.976, 1.045
+     - 2.418, 2.840, 3.418
+     - 2.642, 2.866, 3.132
+     - 0.914, 0.977, 1.045
    * - ff_n40C_1v95
-     - 1.575, 1.847, 2.167
-     - 1.746, 1.888, 2.053
+     - 1.575, 1.846, 2.174
+     - 1.728, 1.871, 2.037
      - 0.613, 0.655, 0.701
 
 Run g3, the frozen database under the kit's own rules, has register means of 4.938, 2.748
-and 1.789 ns at ss, tt and ff. In run w4 the SRAM clock pins sit behind their clock gates,
-0.097 ns later at ss than in run u9.
+and 1.789 ns at ss, tt and ff. Run x1 differs from run u9 by at most 1 ps, since its ECO
+leaves the clock tree alone.
 
 Balance your tree so that the resampler's and the FEC decoder's interface registers are
 clocked at the mean ``core_clk`` arrival of the block, and the AHB master's registers at
@@ -167,9 +167,9 @@ active low.
 
 Keep both clocks running while a reset is asserted, since each reset reaches the other
 domain through a synchronizer. Either reset may be asserted alone, and the two may be
-released in either order. After a release, hold off the first AHB transfer for 10 fabric
-cycles after the core domain leaves reset (6 when only the core domain was reset).
-Earlier transfers can get the ERROR response. The interface specification gives each case in its section Resets.
+released in either order. Hold off the first AHB transfer until 6 fabric cycles after the
+core domain leaves reset, whichever reset was released last. Earlier transfers can get the
+ERROR response. The interface specification gives each case in its section Resets.
 
 Port budgets
 ------------
@@ -300,7 +300,7 @@ Power and IR drop
 
 The figures come from the sign-off of each run, at tt_025C_1v80 on the testbench workload
 (``test=workload``) at 80 and 50 MHz, with activity from a simulation without cell delays,
-so glitch power is left out. Runs u9 and w4 were extracted with the kit update's rules.
+so glitch power is left out. Runs u9 and x1 were extracted with the kit update's rules.
 The SRAM has only a typical view, and sign-off adds an assumed 3 mW for each SRAM to what
 that view gives. Every figure that includes the SRAMs is therefore an estimate.
 
@@ -310,15 +310,15 @@ that view gives. Every figure that includes the SRAMs is therefore an estimate.
    * - Figure
      - Run g3
      - Run u9 (release 1.0)
-     - Run w4 (power ECO)
+     - Run x1 (handed over)
    * - Total power (estimate)
      - 123.1 mW
      - 124.8 mW
-     - 89.4 mW
+     - 124.8 mW
    * - SRAMs, from the SRAM's typical view
      - 35.5 mW
      - 35.5 mW
-     - 0.15 mW
+     - 35.5 mW
    * - SRAMs, assumed 3 mW each
      - 24.0 mW
      - 24.0 mW
@@ -334,16 +334,15 @@ that view gives. Every figure that includes the SRAMs is therefore an estimate.
    * - Static IR drop, ``VDD`` (estimate, limit 3%)
      - 0.42% (7.52 mV)
      - 0.43% (7.69 mV)
-     - 0.39% (7.02 mV)
+     - 0.43% (7.69 mV)
    * - Static IR drop, ``VSS`` (estimate, limit 3%)
      - 0.40% (7.25 mV)
      - 0.41% (7.43 mV)
-     - 0.38% (6.87 mV)
+     - 0.41% (7.43 mV)
 
-The workload makes no channel change, so in run w4 no SRAM clock pin toggles after reset
-and the SRAMs' view charges only their leakage. A channel change clocks each port of every
-macro for five edges, at 13.81 pJ an edge in that view. The total power of each run is
-recorded with its other sign-off figures in the runs folder.
+Every SRAM port is clocked at every core edge, and the SRAM's view charges 13.81 pJ for
+each rising edge at ``clk0`` and ``clk1``. The total power of each run is recorded with
+its other sign-off figures in the runs folder.
 
 Channel changes
 ---------------
@@ -352,12 +351,15 @@ The block saves and restores the loop state of each channel, and it relies on th
 channelizer that feeds the resampler to behave as follows at every channel change. The
 specification gives the reasons in its sections Retune and Hold.
 
-- Stop the samples and let the pipeline drain for 32 core cycles. Then set ``CTRL.HOLD``
-  before the channelizer switches to the new channel, so that the state saved for the old
-  channel is not adapted by the new channel's samples.
+- Stop the samples and let the pipeline drain for 32 core cycles, counted from the edge
+  that samples the last sample to the start of the AHB data phase of the ``CTRL.HOLD``
+  write. Every decision and correction word of the old channel then still leaves the
+  block. Set ``CTRL.HOLD`` before the channelizer switches to the new channel, so that the
+  state saved for the old channel is not adapted by the new channel's samples.
 - Write ``RETUNE`` with the new index. The block drops every sample from cycle 1 to cycle 7
-  of the channel change and accepts samples again from cycle 8. Cycle 0 comes 3 to 5 core
-  cycles after the AHB data phase of the write starts.
+  of the channel change and accepts samples again from cycle 8. Cycle 0 is the 5th or 6th
+  core edge after the AHB data phase of the write starts, depending on the phase of the
+  two clocks, so samples are accepted again from the 13th or 14th core edge after it.
 - Resume each channel at the carrier phase it had when the block left it. The restore
   check passes only when the carrier phase is close to the saved one (within about
   2 degrees with 256-QAM in the model), and a step of 4 to 45 degrees mostly falls back to
@@ -420,78 +422,66 @@ met5 straps above hold for the ECO database unchanged. Its sign-off with the upd
 The clock tree is the same cell for cell, since the ECO leaves clock cells alone. Section
 Clocks gives its insertion delays under the updated rules.
 
-Power ECO
----------
+RTL fix ECO
+-----------
 
-Run w4 gates each SRAM port's clock by the port's own access, as an ECO on run u9's
-database under the updated kit (``make power-eco``, in ``build/qdm_slice_power``, from the
-RTL patch in ``eco/``). The specification, section State store clocks, says when each
-port is clocked; nothing changes at the ports or in the registers. Round 1 put a clock
-gate in place of the clock buffer beside each of the 16 SRAM clock pins (beside the pin
-on a net of its own for the two that a leaf buffer drove), an enable gate beside each,
-one register that holds the write select an edge longer, stitched into scan chain 2, and
-a copy of the write select's buffer tree for it: 49 cells added, 14 buffers removed, 101
-nets routed again. Round 2, on round 1's extraction, added 7 hold buffers and routed 17
-nets. 141,900 of the 141,915 standard cells of run u9 stand where they were (99.99%),
-and the ports, pins, pin order and outline are run u9's (sign-off's ``frozen`` check).
+Run x1 puts the RTL fix (``eco/rtl_fix.patch``) into run u9's database under the updated
+kit (``make fix-eco``, in ``build/qdm_slice_fix``). The equalizer's step registers load
+once per symbol, and the fabric's synchronizer of the core reset flag is out of the
+fabric reset. The specification (section Tap update) and the interface specification
+(section Resets) give the behaviour at the ports. Round 1 put a ``mux2_1`` ahead of 30 of
+the 31 step registers (the last is a constant 0) and replaced the two scan flops of the
+synchronizer by ``sdfxtp_1`` cells without reset, in place. Round 2, on round 1's extraction, buffered the new select net, which runs about 1 mm
+from the ``phase[7]`` register to its 33 loads, and one other slow net: 2 cells added, 7
+resized and 22 nets routed again in that round. The ports, pins,
+pin order and outline are run u9's (sign-off's ``frozen`` check), and the scan chains keep
+their order and lengths.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run u9
-     - Run w4
+     - Run x1
    * - Setup at ss
      - +0.030 ns
-     - +0.053 ns
+     - +0.057 ns
    * - Hold at ss, tt and ff
      - +0.145, +0.073, +0.054 ns
-     - +0.148, +0.078, +0.053 ns
-   * - Enable setup at the 16 clock gates, ss
-     -
-     - +1.116 ns, worst
+     - +0.144, +0.073, +0.053 ns
    * - Port skew at ss, ``core_clk``
      - 0.382 ns
-     - 0.387 ns
+     - 0.383 ns
    * - Clock-pin slew at tt
      - 133.5 ps
      - 133.5 ps
    * - Total power (estimate)
      - 124.8 mW
-     - 89.4 mW
+     - 124.8 mW
    * - Hold buffers
      - 1.12% of cell area (648)
-     - 1.13% of cell area (655)
+     - 1.12% of cell area (648)
    * - Scan chains
      - 809, 809, 810, 809, 810, 809, 810, 106
-     - 809, 809, 811, 809, 810, 809, 810, 106
-
-Chain 2 is one flop longer, so a tester program written for run u9 must add one shift
-cycle to that chain.
+     - the same
 
 Open items
 ----------
 
-Run g3's ``qdm_slice``, run u9's ``qdm_slice_eco`` and run w4's ``qdm_slice_power`` each
-passed every check of their sign-off in the working build, and the project's pending list
-is empty. Release 1.0, whose release run built and signed off the first two, hands over
-``qdm_slice_eco``. The release run of 1.1 (run r2) signed off the first two again from a
-clean checkout, but its power ECO did not repeat run w4's database, and its sign-off failed
-on the count of endpoints under timing exceptions (12,360 against w4's 12,400). Until a
-repeatable power ECO is signed off and released, ``qdm_slice_power`` is not the database
-handed over; the README says which one is. The SRAM has a typical view only, so
-every timing path through an SRAM and every power and IR figure that includes the SRAMs
-is an estimate.
+Run x1's ``qdm_slice_fix`` passed every check of its sign-off in the working build, and
+the project's pending list is empty. No release run has been made with it. The SRAM has a
+typical view only, so every timing path through an SRAM and every power and IR figure
+that includes the SRAMs is an estimate.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the signed database into ``build/views/qdm_slice``,
 then those of the kit-update ECO's database into ``build/views/qdm_slice_eco`` and those of
-the power ECO's into ``build/views/qdm_slice_power``. Until an ECO's database exists, its
+the RTL fix ECO's into ``build/views/qdm_slice_fix``. Until an ECO's database exists, its
 part stops with a message that names the missing file. ``make views-main``, ``make
-views-eco`` and ``make views-power`` build one part each. The file names below are those
-of the first part, and the ECOs' carry ``qdm_slice_eco`` and ``qdm_slice_power`` in their
+views-eco`` and ``make views-fix`` build one part each. The file names below are those
+of the first part, and the ECOs' carry ``qdm_slice_eco`` and ``qdm_slice_fix`` in their
 place. The cell is ``qdm_slice`` in all three. The views are not kept in the repository.
 
 .. list-table::
@@ -529,9 +519,9 @@ SDC, where sign-off counts the budget from the mean arrival at each corner.
 
 The ECO's views (run u9) behave the same way: their SPEF files equal sign-off's with the
 updated rules, past the date, and ``make views-timing`` gives sign-off's setup at ss
-(+0.030 ns) and its hold at tt and ff (+0.073 and +0.054 ns). On the power ECO's views
-(run w4) it gives sign-off's setup and hold at ss (+0.053 and +0.148 ns) and its hold at
-tt and ff (+0.078 and +0.053 ns).
+(+0.030 ns) and its hold at tt and ff (+0.073 and +0.054 ns). On the RTL fix ECO's views
+(run x1) it gives sign-off's setup and hold at ss (+0.057 and +0.144 ns) and its hold at
+tt and ff (+0.073 and +0.053 ns).
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded,
 from constraints that hold only the clocks, the case analysis and the exceptions. The
@@ -541,3 +531,12 @@ SRAM has only a typical view, which the models use at every corner.
 
 For a flat timing run, read ``qdm_slice.v`` under your top and each corner's SPEF with
 ``read_spef -path`` and the block's instance name.
+
+The kit's SRAM Liberty limits the slew at ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns,
+which no kit cell drives at any load. The flow and sign-off hold those pins to the 1.5 ns
+limit of the block's constraints instead, and sign-off waives the Liberty limit for that
+reason. ``wmask0`` is tied high, and the slew at the 144 address pins reaches at most
+0.393 ns at ss, 0.227 ns at tt and 0.160 ns at ff in the handed-over database (run x1,
+``make sram-pin-slew`` on its views). A flat timing run with the kit's SRAM view therefore
+reports a slew violation on every address pin of all eight macros. The SRAM's setup and hold tables are characterized up
+to 0.04 ns only, so the checks at those pins use them beyond their characterized slew.
