@@ -43,6 +43,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl
 
+# Net-by-net route comparison on a small written case, and its stop on a DEF cut inside the NETS section
+.PHONY: route-compare-test
+route-compare-test:
+	@mkdir -p build/ci
+	python3 scripts/compare_routes.py tests/cases/routes/start.def tests/cases/routes/final.def | tee build/ci/route_compare.txt
+	grep -qx 'kept 1, removed 0, added 1, reconnected 1, rerouted with the same pins 1' build/ci/route_compare.txt
+	grep -q '<=20: 1,' build/ci/route_compare.txt
+	if python3 scripts/compare_routes.py tests/cases/routes/start.def tests/cases/routes/broken.def; then \
+	  echo "route-compare-test: the comparison read a DEF cut inside its NETS section"; exit 1; fi
+	@echo "route-compare-test: pass"
+
 include eco/eco.mk
 include eco/fix.mk
 include eco/gating.mk
